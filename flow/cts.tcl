@@ -1,6 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(SRU_BUILD)
 source flow/checks.tcl
+fconfigure stdout -buffering line
 
 # LIBERTY AT SS AND FF
 # Setup is repaired at SS and hold at both corners, so both are loaded in one session.
@@ -174,9 +175,11 @@ foreach inst [$block getInsts] {
 
 # GATED BRANCHES
 # The tree builder balances each gate's subtree against the free registers only coarsely. A gate whose
-# registers arrive more than 15 ps before the free registers at SS takes a buffer on its clock input,
-# which delays its whole subtree by about 25 ps. One whose registers arrive more than 15 ps after them
-# moves its clock input one level up the tree, which is about 35 ps earlier.
+# registers arrive more than 15 ps before the free registers at SS takes buffers on its clock input,
+# each of which delays its whole subtree by about 25 ps. One whose registers arrive more than 15 ps
+# after them moves its clock input up the tree, about 35 ps earlier for each level. The steps are
+# counted from the measured offset and made in one pass, since the estimator stops with EST-0104 when
+# a second pass measures again after such edits.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
@@ -189,28 +192,71 @@ proc mean_arrival {iterms} {
   }
   return [expr {1e12 * $total / [llength $iterms]}]
 }
+# A level up is a buffer's or an inverter's input: another gate's first input is its enable.
+proc level_up {net} {
+  if {[llength [$net getBTerms]]} {
+    return NULL
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  set cell [lindex [get_lib_cells */[[[$driver getInst] getMaster] getName]] 0]
+  if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+    return NULL
+  }
+  return [input_net [$driver getInst]]
+}
 set free [mean_arrival $sinks]
 puts [format "free registers: %d, mean arrival %.1f ps" [llength $sinks] $free]
 set index 0
+set changes {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set gated [lindex [tree_below [[$inst findITerm GCLK] getNet]] 1]
   if {![llength $gated]} continue
   set arrival [mean_arrival $gated]
   set name [$inst getName]
-  puts [format "%s: %d registers, mean arrival %.1f ps" $name [llength $gated] $arrival]
-  set clock_pin [$inst findITerm CLK]
   if {$arrival < $free - 15.0} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
-      -load_pins [get_pins $name/CLK] -buffer_name gate_delay_$index -net_name gate_delay_$index
-    puts "  delayed by a buffer"
-    incr index
-  } elseif {$arrival > $free + 15.0 && ![llength [[$clock_pin getNet] getBTerms]]} {
-    set upper [input_net [[driver_of [$clock_pin getNet]] getInst]]
-    disconnect_pin [get_nets [[$clock_pin getNet] getName]] [get_pins $name/CLK]
-    connect_pin [get_nets [$upper getName]] [get_pins $name/CLK]
-    puts "  moved up to [$upper getName]"
+    lappend changes $name delay [expr {max(1, round(($free - $arrival) / 25.0))}] $arrival [llength $gated]
+  } elseif {$arrival > $free + 15.0} {
+    lappend changes $name up [expr {max(1, round(($arrival - $free) / 35.0))}] $arrival [llength $gated]
   }
+}
+foreach {name direction steps arrival count} $changes {
+  set clock_pin [[$block findInst $name] findITerm CLK]
+  if {$direction eq "delay"} {
+    for {set step 0} {$step < $steps} {incr step} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+        -load_pins [get_pins $name/CLK] -buffer_name gate_delay_$index -net_name gate_delay_$index
+      incr index
+    }
+    puts [format "%s: %d registers, mean arrival %.1f ps, delayed by %d buffers" $name $count $arrival $steps]
+  } else {
+    set net [$clock_pin getNet]
+    set levels 0
+    while {$levels < $steps} {
+      set upper [level_up $net]
+      if {$upper eq "NULL"} break
+      set net $upper
+      incr levels
+    }
+    if {$levels} {
+      disconnect_pin [get_nets [[$clock_pin getNet] getName]] [get_pins $name/CLK]
+      connect_pin [get_nets [$net getName]] [get_pins $name/CLK]
+    }
+    puts [format "%s: %d registers, mean arrival %.1f ps, moved up %d of %d levels to %s" $name $count \
+      $arrival $levels $steps [$net getName]]
+  }
+}
+estimate_parasitics -placement
+report_clock_skew
+puts [format "gated subtrees after balancing: free mean arrival %.1f ps" [mean_arrival $sinks]]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [lindex [tree_below [[$inst findITerm GCLK] getNet]] 1]
+  if {![llength $gated]} continue
+  puts [format "  %s: %d registers, mean arrival %.1f ps" [$inst getName] [llength $gated] [mean_arrival $gated]]
 }
 
 # PORT BUDGETS FROM THE TREE
