@@ -174,3 +174,13 @@ Findings
        takes 312 rows (84.24 um). This changes the floorplan, so it is listed here
      - Pin access on the floorplan (`runs/floorplan_upright.rst`), the project's floorplan check,
        and detailed routing
+   * - A3
+     - Upright pairs facing each other across a 13.5 um channel leave the channel without rows, so
+       about 540 pin nets of each pair leave it on M6 over a macro, and global routing overflows over
+       bank 0 without converging
+     - high
+     - Each pair stands back to back with its pins facing out, bank 0 to the west band, banks 1 and 2
+       to a 70 um middle band, bank 3 to the east band. This changes the floorplan, so it is listed
+       here
+     - Global route probe (`runs/floorplan_back_to_back.rst`), the project's floorplan check, and
+       global and detailed routing

@@ -262,10 +262,10 @@ Band             Contents
 ================ ===============================================================================
 West             Pins for current, vectors, register port, clocks and resets. Vector unit,
                  register block, synchronizers, current input register
-Centre           Tile macros upright across the full core height, in two pairs. Each pair faces a
-                 13.5 um channel of its own for address, write data and read registers, bank 0
-                 mirrored so that its pins face bank 1's. Rotator, warp and run-ahead FIFO between
-                 the pairs. Fill pins on the north edge above the cluster
+Centre           Tile macros upright across the full core height, in two pairs that stand back to
+                 back with their pins facing out: bank 0 faces the west band, banks 1 and 2 face
+                 the middle band, bank 3 faces the east band. The middle band (70 um) holds the
+                 rotator, warp and run-ahead FIFO. Fill pins on the north edge above the cluster
 East             Line macros, window registers, compare, blend and output. Write-back pins on the
                  north edge, display and scan pins on the south edge
 ================ ===============================================================================
@@ -300,11 +300,18 @@ A 4:1 core of that area is 351.22 x 84.51 um on the placement grid, in a die of 
 with margins of about 2 um for the pins and the power ring. The upright tile macros are 84 um high,
 so the core can never take fewer than 312 rows (84.24 um).
 
-We first turned the tile macros by 90 degrees into a 2x2 cluster against the north edge, with one
-channel between the pairs, to fit a core of 83.97 um. The detailed router finds no access point for
-the first routed pin of every turned tile macro (DRT-0073, `runs/route_1.rst`), whatever its place,
-orientation or neighbours, and reaches every pin of an upright one. The macros therefore stand
+The first floorplan turned the tile macros by 90 degrees into a 2x2 cluster against the north edge,
+with one channel between the pairs, to fit a core of 83.97 um. The detailed router finds no access
+point for the first routed pin of every turned tile macro (DRT-0073, `runs/route_1.rst`), whatever its
+place, orientation or neighbours, and reaches every pin of an upright one. The macros therefore stand
 upright.
+
+Upright pairs facing each other across a 13.5 um channel left the channel without rows (a row piece
+under 14 um gets no tap), so every address, write data and read net of two macros left the channel on
+M6 over a macro: global routing of the placed design overflowed by 7,105 on M2, M4 and M6 over bank 0
+and did not converge (`runs/route_2.rst`, `runs/floorplan_back_to_back.rst`). Standing each pair back to
+back puts a band of rows in front of every macro's pins, so their M4 pin tracks run straight on into
+the logic; the same probe then left 81.
 
 Power grid and layers
 ---------------------

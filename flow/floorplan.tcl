@@ -69,9 +69,8 @@ repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 
 # TILE MACROS
-# A 2x2 cluster against the north edge in the centre band. Pair 0 (banks 0 and 1) lies on top turned so
-# that its pins face south, pair 1 (banks 2 and 3) below with its pins facing north, and the channel
-# between them holds the address, write data and read registers.
+# Upright across the full core height in two pairs, each pair back to back with its pins facing out
+# (see below). An upright macro keeps its M4 pins horizontal, which the detailed router can reach.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 proc snap {value step} {
   return [expr {round($value / $step) * $step}]
@@ -91,19 +90,22 @@ if {[llength $tiles] != 8 || [llength $lines] != 8} {
   error "expected four tile and four line macros, found [expr {[llength $tiles] / 2}] and [expr {[llength $lines] / 2}]"
 }
 set tile_width 16.72
-set channel 13.5
-set middle 40.5
-set cluster_width [expr {4 * $tile_width + 2 * $channel + $middle}]
-set cluster_left [expr {$left + [snap [expr {($core_width - $cluster_width) / 2}] 0.054]}]
+# Back to back, the second macro of a pair stands on the first site past the first one's edge.
+set tile_pitch [expr {ceil($tile_width / 0.054) * 0.054}]
+set west_band 95.0
+set middle 70.0
+set cluster_width [expr {4 * $tile_pitch + $middle}]
+set cluster_left [expr {$left + [snap $west_band 0.054]}]
 
-# Each pair faces a channel of its own, which holds its address, write data and read registers. The
-# rotator, warp and run-ahead FIFO sit between the two pairs. Mirrored about the y axis, a macro has its
-# pins on its east edge.
-set pair_left [list $cluster_left [expr {$cluster_left + 2 * $tile_width + $channel + $middle}]]
+# The macros of each pair stand back to back, so that every macro's pins face a band of placement rows
+# where its address, write data and read registers sit and its M4 pin tracks run straight on. Bank 0
+# faces the west band, banks 1 and 2 the middle band with the rotator, warp and run-ahead FIFO, and
+# bank 3 the east band. Mirrored about the y axis, a macro has its pins on its east edge.
+set pair_left [list $cluster_left [expr {$cluster_left + 2 * $tile_pitch + $middle}]]
 set positions {}
 foreach x $pair_left {
-  lappend positions $x $bottom MY
-  lappend positions [expr {$x + $tile_width + $channel}] $bottom R0
+  lappend positions $x $bottom R0
+  lappend positions [expr {$x + $tile_pitch}] $bottom MY
 }
 foreach {name inst} $tiles {x y orient} $positions {
   $inst setOrient $orient

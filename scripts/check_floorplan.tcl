@@ -55,9 +55,10 @@ set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
 verdict slvt_share [expr {$share <= 32.0}] [format "%.1f%% of %d cells" $share $cells]
 
 # MACROS
-# Tile macros: upright across the core, within two rows of its height, in two pairs whose pins face a
-# 12 to 15 um channel of their own, pair 0 (banks 0 and 1) west of pair 1. Line macros: upright in the
-# band east of the cluster with their pins facing west.
+# Tile macros: upright across the core, within two rows of its height, in two pairs that stand back to
+# back (at most one site apart) with their pins facing out, pair 0 (banks 0 and 1) west of pair 1, and a
+# band of at least 40 um of rows in front of every macro's pins. Line macros: upright in the band east
+# of the cluster with their pins facing west.
 proc pin_side {inst} {
   set box [$inst getBBox]
   set sides {}
@@ -92,7 +93,7 @@ foreach inst $tiles {
 }
 if {[llength $tiles] == 4} {
   foreach {west east} $tiles pair {0 1} {
-    verdict tile_orientation [expr {[pin_side $west] eq "east" && [pin_side $east] eq "west"}] \
+    verdict tile_orientation [expr {[pin_side $west] eq "west" && [pin_side $east] eq "east"}] \
       "pair $pair: [$west getName] pins [pin_side $west], [$east getName] pins [pin_side $east]"
     set banks {}
     foreach inst [list $west $east] {
@@ -101,9 +102,17 @@ if {[llength $tiles] == 4} {
     }
     verdict tile_pair [expr {$banks eq [list [expr {2 * $pair}] [expr {2 * $pair + 1}]]}] \
       "pair $pair: banks [join $banks { and }]"
-    set channel [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
-    verdict channel [expr {$channel >= 12.0 && $channel <= 15.0}] [format "%.2f um between the macros of pair %d" $channel $pair]
+    set gap [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+    verdict back_to_back [expr {$gap >= 0.0 && $gap <= 0.054}] [format "%.3f um between the macros of pair %d" $gap $pair]
   }
+  set boxes {}
+  foreach inst $tiles {
+    lappend boxes [$inst getBBox]
+  }
+  set bands [list [um [expr {[[lindex $boxes 0] xMin] - [$core xMin]}]] \
+    [um [expr {[[lindex $boxes 2] xMin] - [[lindex $boxes 1] xMax]}]] \
+    [um [expr {[$core xMax] - [[lindex $boxes 3] xMax]}]]]
+  verdict pin_bands [expr {[tcl::mathfunc::min {*}$bands] >= 40.0}] [format "west, middle and east bands %.1f, %.1f and %.1f um" {*}$bands]
 }
 set cluster_right 0
 foreach inst $tiles {
