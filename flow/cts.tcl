@@ -175,11 +175,12 @@ foreach inst [$block getInsts] {
 
 # GATED BRANCHES
 # The tree builder balances each gate's subtree against the free registers only coarsely. A gate whose
-# registers arrive more than 15 ps before the free registers at SS takes buffers on its clock input,
-# each of which delays its whole subtree by about 25 ps. One whose registers arrive more than 15 ps
-# after them moves its clock input up the tree, about 35 ps earlier for each level. The steps are
-# counted from the measured offset and made in one pass, since the estimator stops with EST-0104 when
-# a second pass measures again after such edits.
+# registers arrive early at SS takes BUFx4 buffers on its clock input, each of which delays its whole
+# subtree by about 38 ps. One whose registers arrive late moves its clock input up the tree, about 35 ps
+# earlier for each level. A gate is changed only where a step brings it closer, so by more than half a
+# step (19 or 17.5 ps): a buffer on a gate 16 ps early left it 22 ps late. The steps are counted from
+# the measured offset and made in one pass, since the estimator stops with EST-0104 when a second pass
+# measures again after such edits.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
@@ -217,13 +218,26 @@ foreach inst [$block getInsts] {
   if {![llength $gated]} continue
   set arrival [mean_arrival $gated]
   set name [$inst getName]
-  if {$arrival < $free - 15.0} {
-    lappend changes $name delay [expr {max(1, round(($free - $arrival) / 25.0))}] $arrival [llength $gated]
-  } elseif {$arrival > $free + 15.0} {
-    lappend changes $name up [expr {max(1, round(($arrival - $free) / 35.0))}] $arrival [llength $gated]
+  set delays [expr {round(($free - $arrival) / 38.0)}]
+  set levels [expr {round(($arrival - $free) / 35.0)}]
+  if {$delays > 0} {
+    lappend changes $name delay $delays $arrival [llength $gated]
+  } elseif {$levels > 0} {
+    lappend changes $name up $levels $arrival [llength $gated]
   }
 }
+# The buffers go in first and the moves after them: insert_buffer stops with EST-0104 once a pin has
+# been moved since the last estimate, and the next estimate settles the moves.
+set delays_first {}
+set moves_after {}
 foreach {name direction steps arrival count} $changes {
+  if {$direction eq "delay"} {
+    lappend delays_first $name $direction $steps $arrival $count
+  } else {
+    lappend moves_after $name $direction $steps $arrival $count
+  }
+}
+foreach {name direction steps arrival count} [concat $delays_first $moves_after] {
   set clock_pin [[$block findInst $name] findITerm CLK]
   if {$direction eq "delay"} {
     for {set step 0} {$step < $steps} {incr step} {
@@ -259,6 +273,128 @@ foreach inst [$block getInsts] {
   puts [format "  %s: %d registers, mean arrival %.1f ps" [$inst getName] [llength $gated] [mean_arrival $gated]]
 }
 
+# SCAN ORDER ALONG THE TREE
+# The chains were stitched by location before the tree existed, so a shift step often crosses from one
+# leaf buffer, or one gated subtree, to another, and a QN to SI hop with tens of picoseconds of skew
+# takes hold buffers at FF. Each chain is cut into segments at the hops that placement repair buffered
+# (16 of 9,682 at placement, the scan-in port buffers among them), and within a segment the flops are
+# ordered leaf by leaf: the leaves follow the segment's old order (by their flops' mean place in it),
+# and each leaf keeps its flops' old order. The first and last flop of each segment stay, so the scan
+# ports, the lockup latch, the repair buffers and the rule that no chain ends on a synchronizer's first
+# stage are untouched. The pins move through the timer's disconnect_pin and connect_pin.
+proc is_buffer_inst {inst} {
+  set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+  return [expr {$cell ne "" && [get_property $cell is_buffer]}]
+}
+# The next flop of a chain and whether its SI lies on the net itself, searched through buffers.
+proc next_flop {net} {
+  set buffers {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    if {[[$pin getMTerm] getName] eq "SI"} {
+      return [list [$pin getInst] 1]
+    }
+    if {[is_buffer_inst [$pin getInst]]} {
+      lappend buffers [$pin getInst]
+    }
+  }
+  foreach buffer $buffers {
+    foreach pin [$buffer getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        set next [next_flop [$pin getNet]]
+        if {[lindex $next 0] ne "NULL"} {
+          return [list [lindex $next 0] 0]
+        }
+      }
+    }
+  }
+  return [list NULL 0]
+}
+proc chain_from {net} {
+  set flops {}
+  set direct {}
+  while {1} {
+    lassign [next_flop $net] next link
+    if {$next eq "NULL"} break
+    lappend flops $next
+    lappend direct $link
+    set net [[$next findITerm QN] getNet]
+  }
+  return [list $flops $direct]
+}
+proc leaf_order {segment} {
+  if {[llength $segment] < 3} {
+    return $segment
+  }
+  set leaves {}
+  set index 0
+  foreach inst [lrange $segment 1 end-1] {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $index $inst]
+    incr index
+  }
+  set groups {}
+  dict for {leaf members} $leaves {
+    set mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double([llength $members])}]
+    lappend groups [list $mean [lmap member $members {lindex $member 1}]]
+  }
+  set order [list [lindex $segment 0]]
+  foreach group [lsort -real -index 0 $groups] {
+    lappend order {*}[lindex $group 1]
+  }
+  lappend order [lindex $segment end]
+  return $order
+}
+proc leaf_hops {flops} {
+  set hops 0
+  foreach a [lrange $flops 0 end-1] b [lrange $flops 1 end] {
+    if {[[$a findITerm CLK] getNet] ne [[$b findITerm CLK] getNet]} {
+      incr hops
+    }
+  }
+  return $hops
+}
+set hops_before 0
+set hops_after 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  if {$chain == 0} {
+    set net [[[$block findInst scan_lockup] findITerm Q] getNet]
+  }
+  lassign [chain_from $net] flops direct
+  if {[llength $flops] < 500} {
+    error "scan chain $chain: only [llength $flops] flops traced from its start"
+  }
+  set segments {}
+  set segment {}
+  foreach inst $flops link $direct {
+    if {!$link && [llength $segment]} {
+      lappend segments $segment
+      set segment {}
+    }
+    lappend segment $inst
+  }
+  lappend segments $segment
+  set order {}
+  foreach segment $segments {
+    set new [leaf_order $segment]
+    foreach inst [lrange $new 1 end] previous [lrange $new 0 end-1] {
+      set driver [[$previous findITerm QN] getNet]
+      set current [[$inst findITerm SI] getNet]
+      if {$current ne $driver} {
+        disconnect_pin [get_nets [$current getName]] [get_pins [$inst getName]/SI]
+        connect_pin [get_nets [$driver getName]] [get_pins [$inst getName]/SI]
+      }
+    }
+    lappend order {*}$new
+  }
+  incr hops_before [leaf_hops $flops]
+  incr hops_after [leaf_hops $order]
+  if {[lindex [chain_from $net] 0] ne $order} {
+    error "scan chain $chain does not follow the new order after reordering"
+  }
+}
+puts "scan shift steps between clock leaves: $hops_before before reordering, $hops_after after"
+
 # PORT BUDGETS FROM THE TREE
 # The port delays count from the mean clock arrival, which exists only once the tree is built.
 set ::clock_tree_built 1
@@ -271,7 +407,12 @@ report_worst_slack -min
 report_tns
 
 # TIMING REPAIR
+# Legalizing some 10,000 hold buffers moved hold at FF from +10 ps to -32.7 ps in the first run of this
+# stage, so hold is repaired a second time on the legal placement.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+detailed_placement
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 optimize_mirroring

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/9_global_route.odb"
+odb = "build/flow/11_final.odb"
+gds = "build/flow/11_final.gds"
 
 # MODES
 [[mode]]
