@@ -173,6 +173,148 @@ foreach inst [$block getInsts] {
   }
 }
 
+# LONG LEAF NETS
+# The tree builder clusters the registers of a gated subtree without regard to the macros, so some leaf
+# buffers drive registers on both sides of a tile pair: on the first tree of the back-to-back floorplan,
+# FIFO entry and blend leaves spanned up to 110 um and gave 238 clock pins over 60 ps of slew at TT.
+# A leaf net whose registers span more than 30 um (half perimeter) is split at the widest gap along
+# its longer side, again until every part is within 30 um. Each part away from the driver gets a copy
+# of the leaf buffer at its centroid, fed from the leaf buffer's own input, so that it sits at the same
+# level of the tree. The copies are inserted first and moved to that input after, since insert_buffer
+# stops with EST-0104 once a pin has been moved since the last estimate.
+proc span_of {pins} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [list $dx $dy [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+proc split_pins {pins limit} {
+  lassign [span_of $pins] dx dy
+  if {[llength $pins] < 2 || $dx + $dy <= $limit} {
+    return [list $pins]
+  }
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set sorted [lsort -integer -command [list apply {{axis a b} {
+    expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+  }} $axis] $pins]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex [[[lindex $sorted $i] getInst] getLocation] $axis] - \
+      [lindex [[[lindex $sorted [expr {$i - 1}]] getInst] getLocation] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  return [concat [split_pins [lrange $sorted 0 [expr {$cut - 1}]] $limit] [split_pins [lrange $sorted $cut end] $limit]]
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set leaf_nets [lindex [tree_below $clock_root] 0]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend leaf_nets {*}[lindex [tree_below [[$inst findITerm GCLK] getNet]] 0]
+  }
+}
+# A leaf buffer that the tree builder left on the far side of a macro (on the first tree, FIFO entry
+# leaves drove registers 45 um away across tile pair 1, at 110 ps of slew at TT) moves to the centroid
+# of its registers when it stands more than 10 um outside their box; legalization follows with the
+# repair below.
+proc leaf_registers {net} {
+  set pins {}
+  foreach pin [$net getITerms] {
+    set master [[$pin getInst] getMaster]
+    if {[$pin isInputSignal] && [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+proc relocate_leaf_drivers {nets} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set moved 0
+  foreach net $nets {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    set cell [lindex [get_lib_cells */[[[$driver getInst] getMaster] getName]] 0]
+    if {![get_property $cell is_buffer]} continue
+    set pins [leaf_registers $net]
+    if {![llength $pins]} continue
+    set xs [lmap pin $pins {lindex [[$pin getInst] getLocation] 0}]
+    set ys [lmap pin $pins {lindex [[$pin getInst] getLocation] 1}]
+    lassign [[$driver getInst] getLocation] x y
+    set outside [expr {max(0, [tcl::mathfunc::min {*}$xs] - $x, $x - [tcl::mathfunc::max {*}$xs]) + \
+      max(0, [tcl::mathfunc::min {*}$ys] - $y, $y - [tcl::mathfunc::max {*}$ys])}]
+    if {$outside > 10 * $dbu} {
+      set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+      set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      [$driver getInst] setLocation $cx $cy
+      incr moved
+    }
+  }
+  return $moved
+}
+puts "leaf buffers moved to their registers: [relocate_leaf_drivers $leaf_nets]"
+set copies {}
+set index 0
+foreach net $leaf_nets {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} continue
+  set cell [lindex [get_lib_cells */[[[$driver getInst] getMaster] getName]] 0]
+  if {![get_property $cell is_buffer]} continue
+  set pins {}
+  foreach pin [$net getITerms] {
+    set master [[$pin getInst] getMaster]
+    if {[$pin isInputSignal] && [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] < 2} continue
+  set parts [split_pins $pins [expr {30 * $dbu}]]
+  if {[llength $parts] < 2} continue
+  lassign [[$driver getInst] getLocation] x0 y0
+  set nearest 0
+  set best inf
+  set part_index 0
+  foreach part $parts {
+    lassign [span_of $part] dx dy cx cy
+    set distance [expr {abs($cx - $x0) + abs($cy - $y0)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $part_index
+    }
+    incr part_index
+  }
+  set part_index 0
+  foreach part $parts {
+    if {$part_index != $nearest} {
+      lassign [span_of $part] dx dy cx cy
+      set loads [lmap pin $part {get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"}]
+      insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -load_pins $loads \
+        -location [list [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]] \
+        -buffer_name leaf_copy_$index -net_name leaf_copy_$index
+      # insert_buffer may add a number to the name given, so the copy is found from its first load.
+      lappend copies [[driver_of [[lindex $part 0] getNet]] getInst] [input_net [$driver getInst]]
+      incr index
+    }
+    incr part_index
+  }
+}
+foreach {copy upper} $copies {
+  set name [$copy getName]
+  set pin [$copy findITerm A]
+  disconnect_pin [get_nets [[$pin getNet] getName]] [get_pins $name/A]
+  connect_pin [get_nets [$upper getName]] [get_pins $name/A]
+}
+puts "long leaf nets: [expr {[llength $copies] / 2}] leaf buffer copies"
+puts "leaf buffers moved to their registers after the split: [relocate_leaf_drivers $leaf_nets]"
+
 # GATED BRANCHES
 # The tree builder balances each gate's subtree against the free registers only coarsely. A gate whose
 # registers arrive early at SS takes BUFx4 buffers on its clock input, each of which delays its whole
