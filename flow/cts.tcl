@@ -177,8 +177,8 @@ foreach inst [$block getInsts] {
 # The tree builder clusters the registers of a gated subtree without regard to the macros, so some leaf
 # buffers drive registers on both sides of a tile pair: on the first tree of the back-to-back floorplan,
 # FIFO entry and blend leaves spanned up to 110 um and gave 238 clock pins over 60 ps of slew at TT.
-# A leaf net whose registers span more than 30 um (half perimeter) is split at the widest gap along
-# its longer side, again until every part is within 30 um. Each part away from the driver gets a copy
+# A leaf net whose registers span more than 24 um (half perimeter; at 28 um a FIFO leaf still gave
+# 66 ps at TT) is split at the widest gap along its longer side, again until every part is within 24 um. Each part away from the driver gets a copy
 # of the leaf buffer at its centroid, fed from the leaf buffer's own input, so that it sits at the same
 # level of the tree. The copies are inserted first and moved to that input after, since insert_buffer
 # stops with EST-0104 once a pin has been moved since the last estimate.
@@ -226,13 +226,23 @@ foreach inst [$block getInsts] {
 # leaves drove registers 45 um away across tile pair 1, at 110 ps of slew at TT) moves to the centroid
 # of its registers when it stands more than 10 um outside their box; legalization follows with the
 # repair below.
+# The registers of a leaf net, or none where the net also feeds buffers, gates or macros: a register
+# that the tree builder hung high in the tree must not pull a whole branch after it. The tree builder's
+# dummy loads (buffers whose output drives nothing) don't count, and move with the leaf buffer.
+proc is_dummy_load {inst} {
+  set output [$inst findITerm Y]
+  return [expr {$output ne "NULL" && [$output getNet] eq "NULL" && [string match BUF* [[$inst getMaster] getName]]}]
+}
 proc leaf_registers {net} {
   set pins {}
   foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    if {[is_dummy_load [$pin getInst]]} continue
     set master [[$pin getInst] getMaster]
-    if {[$pin isInputSignal] && [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-      lappend pins $pin
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      return {}
     }
+    lappend pins $pin
   }
   return $pins
 }
@@ -255,6 +265,11 @@ proc relocate_leaf_drivers {nets} {
       set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
       set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
       [$driver getInst] setLocation $cx $cy
+      foreach pin [$net getITerms] {
+        if {[$pin isInputSignal] && [is_dummy_load [$pin getInst]]} {
+          [$pin getInst] setLocation $cx $cy
+        }
+      }
       incr moved
     }
   }
@@ -268,15 +283,9 @@ foreach net $leaf_nets {
   if {$driver eq "NULL"} continue
   set cell [lindex [get_lib_cells */[[[$driver getInst] getMaster] getName]] 0]
   if {![get_property $cell is_buffer]} continue
-  set pins {}
-  foreach pin [$net getITerms] {
-    set master [[$pin getInst] getMaster]
-    if {[$pin isInputSignal] && [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-      lappend pins $pin
-    }
-  }
+  set pins [leaf_registers $net]
   if {[llength $pins] < 2} continue
-  set parts [split_pins $pins [expr {30 * $dbu}]]
+  set parts [split_pins $pins [expr {24 * $dbu}]]
   if {[llength $parts] < 2} continue
   lassign [[$driver getInst] getLocation] x0 y0
   set nearest 0
@@ -306,6 +315,28 @@ foreach net $leaf_nets {
     incr part_index
   }
 }
+# A register that the tree builder hung on a net of buffers, far from its driver, gets a BUFx4 of its
+# own beside it (compare_valid was 93 um from its driver, at 93 ps of slew at TT).
+set far 0
+foreach net $leaf_nets {
+  if {[llength [leaf_registers $net]]} continue
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} continue
+  lassign [[$driver getInst] getLocation] x0 y0
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set master [[$pin getInst] getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+    lassign [[$pin getInst] getLocation] x y
+    if {abs($x - $x0) + abs($y - $y0) <= 20 * $dbu} continue
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+      -load_pins [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name far_clock_$far -net_name far_clock_$far
+    incr far
+  }
+}
+puts "registers far from their driver on a net of buffers: $far, each with a buffer of its own"
 foreach {copy upper} $copies {
   set name [$copy getName]
   set pin [$copy findITerm A]

@@ -140,6 +140,9 @@ foreach group [list $history $current] {
   set y [expr {$bottom + [snap [expr {($core_height - 2 * $height - $gap) / 2}] 0.27]}]
   foreach inst $group {
     $inst setOrient R0
+    # The macros' M4 pins lie on the M4 tracks (0.012 um offset, 0.048 um pitch) only where the macro
+    # stands on a multiple of 0.048 um; off it, the router finds no path to them (DRT-0418, DRT-0255).
+    set y [expr {ceil($y / 0.048 - 1e-9) * 0.048}]
     $inst setLocation [expr {round($column * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
     set y [expr {$y + $height + $gap}]

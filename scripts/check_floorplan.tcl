@@ -123,6 +123,15 @@ foreach inst $lines {
   verdict line_macro [expr {$east && [pin_side $inst] eq "west"}] "[$inst getName] [$inst getOrient], pins [pin_side $inst], [expr {$east ? "east of" : "not east of"}] the cluster"
 }
 
+# PIN TRACKS
+# Every macro's pins are horizontal M4 shapes centred 0.012 um above a multiple of 0.048 um in the macro,
+# so they lie on the M4 tracks only where the macro stands on a multiple of 0.048 um.
+set pitch [expr {round(0.048 * $dbu)}]
+foreach inst $macros {
+  set y [lindex [$inst getOrigin] 1]
+  verdict macro_tracks [expr {$y % $pitch == 0}] [format "%s at y = %.3f um" [$inst getName] [um $y]]
+}
+
 # KEEP-OUTS
 # No cell within 2 um of a macro.
 set halo [expr {2 * $dbu}]
