@@ -7,7 +7,7 @@ from the previous output frame, weighted by how well their 3x3 neighbourhoods ma
 display pixel and an updated history pixel with its confidence. The SoC carries one unit, for luma
 only.
 
-We build it as one flat ASAP7 hard macro at 1.125 GHz (889 ps at SS, 0.63 V, 100 C) with eight SRAM
+It is built as one flat ASAP7 hard macro at 1.125 GHz (889 ps at SS, 0.63 V, 100 C) with eight SRAM
 macros. The weighted-mean update, the matching-error weights and the table-based division follow
 "Real-Time Image Super Resolution Using an FPGA" (Bowen and Bouganis), sections 3.1, 3.3 and 4.1.2.
 Line delays for 3x3 windows at video rate follow the thesis on hexagonal sampling and a pipeline
@@ -56,7 +56,7 @@ Motion vectors and tiles
 ------------------------
 
 The motion estimator gives one vector per block, in block raster order inside the stripe. A vector
-holds `vx` and `vy`, signed 16-bit, in 1/8 pixel. We split each component into an integer part and a
+holds `vx` and `vy`, signed 16-bit, in 1/8 pixel. Each component splits into an integer part and a
 fraction: `ix = vx >> 3` (arithmetic, so rounded down) and `fx = vx & 7`, and the same for `y`. The
 output pixel `(x, y)` of the block takes its history from position `(x + ix + fx/8, y + iy + fy/8)`.
 
@@ -320,7 +320,7 @@ Signals use M1 to M7. The grid has M1 and M2 followpins, M5 and M6 straps over t
 macros, sparse M7 straps, and an M8 and M9 mesh, with the block's supply pins on M9. M6 and M8 both
 run east to west, and the grid generator places vias only where straps cross, so M6 reaches M8
 through M7 straps, one pair every 40 um, which take about 4% of the M7 tracks. The static drop limit is 3% per
-rail. We count each tile macro at no less than 4 mW and each line macro at its Liberty figure (about
+rail. Each tile macro counts at no less than 4 mW and each line macro at its Liberty figure (about
 5 to 6 mW at full rate, against the 1 mW first assumed). LVT is the base library, and SLVT is held to
 32% of cells.
 

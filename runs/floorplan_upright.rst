@@ -13,7 +13,7 @@ that its pins face bank 1's, and the same for banks 2 and 3. The rotator, warp a
 have a 40.5 um band between the pairs. The tile macro grid joins the macros' M4 supply stripes to the
 M5 straps, which now cross them.
 
-We ran ``pin_access`` alone, with the same routing layers, on the floorplan database of each
+``pin_access`` ran alone, with the same routing layers, on the floorplan database of each
 arrangement (commit 43c406f):
 
 ================================ ===========================================================

@@ -11,8 +11,8 @@ the floorplan of commit 0d481de (die 352.08 x 88.02 um)::
 M6 and M8 both run east to west, and pdngen places vias only where straps cross, so no M6 strap ever
 reached the mesh. Centring each M8 strap over an M6 strap of its own net gave the same error.
 
-We added M7 straps (0.544 um, one pair every 40 um, about 4% of the M7 tracks) and join M6 to M7, M7 to
-M8 and M8 to M9. The grid then builds, and check_power_grid reports every shape of both nets connected::
+The grid now has M7 straps (0.544 um, one pair every 40 um, about 4% of the M7 tracks) and joins M6 to
+M7, M7 to M8 and M8 to M9. The grid then builds, and check_power_grid reports every shape of both nets connected::
 
     [INFO PSM-0040] All shapes on net VDD are connected.
     [INFO PSM-0040] All shapes on net VSS are connected.

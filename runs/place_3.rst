@@ -33,7 +33,7 @@ endpoint moved to the run-ahead FIFO's count::
 Two x1 gates on nets of about 20 fF take 300 ps of the path. Placement runs ``repair_design`` only, and
 the timing repair after the clock tree is expected to size them up, so the RTL is left as it is.
 
-We declare the RTL frozen at this commit (49cfe56). Later RTL changes need a reason from a report, a
+The RTL was declared frozen at this commit (49cfe56). Later RTL changes need a reason from a report, a
 review finding or a failing test. The outline follows from the measured area at 47% utilization, a
 die of 353.16 x 88.29 um.
 

@@ -11,7 +11,7 @@ routing stops in pin access, before its first iteration::
 
 The router computes access once for each class of like instances, so bank 0 stands for the two R90
 tile macros and bank 2 for the two R270 ones. ``pin_access`` alone gives the same error on the
-placed database, so the tree and repair play no part. We looked for the cause on copies of the placed
+placed database, so the tree and repair play no part. The cause was sought on copies of the placed
 database, each running ``pin_access`` only:
 
 ========================================================================= =========================
