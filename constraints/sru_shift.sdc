@@ -14,6 +14,13 @@ set_case_analysis 1 [get_ports scan_en]
 
 source constraints/sru_ports.sdc
 
+# REG_CLK TO CLK, FUNCTIONAL PATHS
+# With scan_en high every scan flop takes SI, so a path from a reg_clk register into the D pin of a clk
+# register captures nothing in this mode (its functional bound is in sru_func.sdc). Their hold checks
+# are left out here. The chains' SI paths between the domains stay timed for hold.
+set_false_path -hold -from [get_clocks reg_clk] \
+  -to [get_pins -of_objects [all_registers -clock clk -cells] -filter "lib_pin_name == D"]
+
 # SCAN PORTS
 set_input_delay {*}$core -max 2000 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]

@@ -162,8 +162,8 @@ Findings
      - The plan joins M6 straps to the M8 mesh directly, but both layers run east to west and the
        grid generator places vias only at crossings (PDN-0179 on the first grid run)
      - medium
-     - Sparse M7 straps, one pair every 40 um, join M6 to M8. This changes the grid, so it is listed
-       here like the other findings
+     - M7 straps, one pair every 20 um (every 40 um until the first routed drop of 3.12%), join M6
+       to M8. This changes the grid, so it is listed here like the other findings
      - Grid run recorded in `runs/grid_m7_straps.rst`, sign-off grid and IR drop
    * - A2
      - The first floorplan turns the 84 um tile macros by 90 degrees to fit an 83.7 um core. The router

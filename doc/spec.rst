@@ -319,7 +319,7 @@ Power grid and layers
 Signals use M1 to M7. The grid has M1 and M2 followpins, M5 and M6 straps over the logic and the
 macros, sparse M7 straps, and an M8 and M9 mesh, with the block's supply pins on M9. M6 and M8 both
 run east to west, and the grid generator places vias only where straps cross, so M6 reaches M8
-through M7 straps, one pair every 40 um, which take about 4% of the M7 tracks. The static drop limit is 3% per
+through M7 straps, one pair every 20 um, which take about 8% of the M7 tracks (signals use under 1%). The static drop limit is 3% per
 rail. Each tile macro counts at no less than 4 mW and each line macro at its Liberty figure (about
 5 to 6 mW at full rate, against the 1 mW first assumed). LVT is the base library, and SLVT is held to
 32% of cells.

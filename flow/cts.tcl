@@ -526,6 +526,22 @@ proc leaf_hops {flops} {
   }
   return $hops
 }
+# Flops of the register clock never move, and no new hop between the clocks may appear: such a hop
+# needs a lockup latch.
+set register_set {}
+foreach cell [all_registers -clock reg_clk -cells] {
+  dict set register_set [sta::sta_to_db_inst $cell] 1
+}
+proc domain_hops {flops} {
+  global register_set
+  set hops 0
+  foreach a [lrange $flops 0 end-1] b [lrange $flops 1 end] {
+    if {[dict exists $register_set $a] != [dict exists $register_set $b]} {
+      incr hops
+    }
+  }
+  return $hops
+}
 set hops_before 0
 set hops_after 0
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -540,13 +556,20 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set segments {}
   set segment {}
   foreach inst $flops link $direct {
-    if {!$link && [llength $segment]} {
+    set fixed [dict exists $register_set $inst]
+    if {(!$link || $fixed) && [llength $segment]} {
       lappend segments $segment
       set segment {}
     }
     lappend segment $inst
+    if {$fixed} {
+      lappend segments $segment
+      set segment {}
+    }
   }
-  lappend segments $segment
+  if {[llength $segment]} {
+    lappend segments $segment
+  }
   set order {}
   foreach segment $segments {
     set new [leaf_order $segment]
@@ -562,6 +585,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
   incr hops_before [leaf_hops $flops]
   incr hops_after [leaf_hops $order]
+  if {[domain_hops $order] > [domain_hops $flops]} {
+    error "scan chain $chain: reordering made [domain_hops $order] hops between the clocks, [domain_hops $flops] before"
+  }
   if {[lindex [chain_from $net] 0] ne $order} {
     error "scan chain $chain does not follow the new order after reordering"
   }

@@ -23,29 +23,31 @@ global_placement -timing_driven -routability_driven -density 0.60
 # core flops through a lockup latch that is open while reg_clk is low.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set register_names {}
+# The timer's names carry no escapes and the database's do, so cells are matched as database objects.
+set register_set {}
 foreach cell [all_registers -clock reg_clk -cells] {
-  lappend register_names [get_full_name $cell]
+  dict set register_set [sta::sta_to_db_inst $cell] 1
 }
 set register_flops {}
 set core_flops {}
 foreach inst [$block getInsts] {
   if {![string match "SDF*" [[$inst getMaster] getName]]} continue
-  if {[$inst getName] in $register_names} {
+  if {[dict exists $register_set $inst]} {
     lappend register_flops $inst
   } else {
     lappend core_flops $inst
   }
 }
+puts "scan flops: [llength $register_flops] on reg_clk, [llength $core_flops] on clk"
 
 # No chain may end on the first stage of a synchronizer, which is any flop fed from the other domain.
 set first_stages {}
 foreach inst $register_flops {
   foreach cell [get_fanout -flat -from [get_pins [$inst getName]/QN] -endpoints_only -only_cells] {
-    lappend first_stages [get_full_name $cell]
+    lappend first_stages [[sta::sta_to_db_inst $cell] getName]
   }
   foreach cell [get_fanin -flat -to [get_pins [$inst getName]/D] -startpoints_only -only_cells] {
-    if {[get_full_name $cell] ni $register_names} {
+    if {![dict exists $register_set [sta::sta_to_db_inst $cell]]} {
       lappend first_stages [$inst getName]
     }
   }

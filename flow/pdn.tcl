@@ -17,14 +17,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Followpins on M1 and M2, straps on M5 and M6 over logic and macros, and an M8 and M9 mesh that carries
-# the block's supply pins. pdngen joins straps only where they cross, so sparse M7 straps (4% of its
-# tracks) tie the horizontal M6 straps to the horizontal M8 mesh.
+# the block's supply pins. pdngen joins straps only where they cross, so M7 straps tie the horizontal M6
+# straps to the horizontal M8 mesh. At one pair every 40 um (4% of the M7 tracks) the first routed
+# sign-off run read 3.12% of static drop on VSS at a line macro, against 3%, with signals using 0.3% of
+# M7; a pair every 20 um halves the M6 run to the nearest strap for 8% of the tracks.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 40.0 -offset 10.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 20.0 -offset 10.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 16.2 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 20.0 -offset 6.0
 add_pdn_connect -grid core -layers {M1 M2}
