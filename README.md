@@ -7,58 +7,61 @@ their 3x3 neighbourhoods match, and returns a display pixel and an updated histo
 confidence, four pixels a cycle. History tiles come from the memory fabric into four 256x128 SRAMs,
 and two-line windows of current and warped history sit in four regfile macros.
 
-![Placed layout](runs/place_6.png)
+![Routed layout](runs/route_3_wires.png)
 
-The picture is the placed block of run `place_6` (355.32 x 88.83 um): the four tile macros upright
-in two pairs at the centre, each pair facing its own channel, the line macros in the east band.
+The picture shows the signal wires of the routed block of run `route_3` (355.32 x 88.83 um): the four
+tile macros upright in two back-to-back pairs, each macro's pins facing a band of logic, M6 (cyan)
+carrying their nets over the pairs, and the line macros in the east band.
 
 ## Status
 
-**Not signed off.** The RTL was frozen at commit 49cfe56 and changed twice after that, each time
-for a failing check: unknown output flags after reset (43c406f) and blend stage 1 missing setup by
-103 ps on the upright floorplan (5ca7fb8). The RTL, the reference model,
-the testbench, the constraints and the flow through global routing are complete at full size. The
-first full sign-off run (`runs/signoff_1.rst`) gave SIGNOFF OPEN: 14 checks pass, and every miss
-stands in `signoff/pending`. No routed, extracted layout exists yet, so no timing, power, IR drop,
-DRC or LVS figure has been signed off.
+**Not signed off.** The RTL is frozen at commit b8563cf (its last change, for a setup miss at
+placement; `runs/rtl_freeze.rst`). The whole flow now runs from a clean checkout to a routed, filled
+GDS with 0 DRC markers and a full sign-off report (`runs/route_3.rst`, `runs/signoff_2.rst`, commit
+095ecab): 14 checks pass, routing, DRC, LVS, parasitics, corners, electrical, power and the SDC checks
+pass bar the pending rows that the run asked to remove, and five items stay open in
+`signoff/pending`:
 
-Detailed routing of the first floorplan stopped in pin access on the turned tile macros
-(`runs/route_1.rst`). The tile macros now stand upright, which passes pin access
-(`runs/floorplan_upright.rst`). Blend stage 1 then missed setup at placement by 103 ps
-(`runs/place_5.rst`), and with the curve index registered apart from the curve read the placed block
-has +73 ps (`runs/place_6.rst`). Its clock tree leaves setup at -11.8 ps and hold at -75.6 ps, on the
-run-ahead FIFO's gated subtrees (`runs/cts_2.rst`), and its global route did not converge, most
-likely at the 13.5 um pin channels (`runs/route_2.rst`). Wider channels, balanced gated subtrees,
-then detailed routing, GDS and a full sign-off run come next.
+- setup in func at SS: -44.3 ps on ten input paths from `treq_ready`;
+- hold in shift: 707 endpoints, 703 of them D pins that capture nothing in shift mode (now left out by
+  the shift SDC) and four reg_clk flops stitched before clk flops (now fixed in the scan stage);
+- port register skew: 29 of 520 registers over 44.45 ps at SS, worst 63.8 ps;
+- static drop on VSS: 3.12% against 3% (M7 straps now every 20 um);
+- mutants: 22 of 30 caught, the eight survivors traced and unobservable at the ports;
+- the run record (`runs/signoff.csv`) has no row yet.
+
+A second pass with those fixes and an ECO stage on the routed database (port register clocks, hold
+and setup on extracted wires) is at commit 9b77ddf; its results are not in this README until it has
+run end to end.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 4 pixels per cycle | 4.0 | bench `test=workload` (signoff `bench`) |
-| Latency, input to output beat | 48 cycles | 46 | bench `test=workload` |
-| Core clock at SS, placed, ideal clocks | 889 ps, WNS >= -45 ps | +73.1 ps, TNS 0 | `place_6` |
-| Core clock at SS after the clock tree, upright macros | 889 ps | -11.8 ps, TNS -25.6 ps | `cts_2` |
-| Hold at SS and FF after the clock tree, upright macros | >= 0 | -75.6 ps | `cts_2` |
-| Core clock at SS, global routes, turned macros | 889 ps | +8.1 ps, TNS 0 | `route_1` |
-| Hold at SS and FF, global routes, turned macros | >= 0 | +3.6 ps | `route_1` |
-| Port register skew, placement estimate | 30 ps (ASAP7 bound) | 31.5 ps at SS, 26.1 at TT, 23.9 at FF | `cts_1` |
-| Clock pin slew at TT | 60 ps | 60.0 ps | `cts_1` |
-| Utilization (cells, taps, macros over core) | 47% at freeze | 46.7% | `place_6` |
-| Outline | 4:1, long edges north and south | 355.32 x 88.83 um die | `place_6` |
-| SLVT share of cells | at most 32% | 4.6% | `place_6` |
-| Scan chains | 16, balanced within 10 flops | 16 of 605 to 606 flops (shift simulation passed on 16 of 584 in `own_checks_1`) | `place_6` |
-| Four-state run, control outputs after reset | no unknown | none unknown | `own_checks_1` |
-| Pin edges, macro orientation, keep-outs, layers | as specified | 33 of 33 floorplan checks pass | `place_5` |
-| Planned size | about 48,000 cells | 50,410 at first synthesis, 51,548 now | `place_1`, `place_6` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 22 of 30, 18 of 20 | signoff `mutants` |
-| Line and branch coverage | 90% | passes | signoff `coverage` |
-| Equivalence, gate simulation, crossings, structure | pass | pass | `signoff_1` |
-| Setup and hold on extracted routes, both modes | >= 0 | not run: no detailed route | |
-| Static IR drop | 3% per rail | not run: no detailed route | |
-| DRC and LVS | clean | not run: no GDS | |
-| Alignment network detour, routed | at most 1.5 | not run: no detailed route (global guides within 1.05) | |
+| Throughput | 4 pixels per cycle | 4.0 | signoff `bench`, `signoff_2` |
+| Latency, input to output beat | 48 cycles | 46 | signoff `bench`, `signoff_2` |
+| Core clock, func, SS, extracted | 889 ps, slack >= 0 | -44.3 ps (10 endpoints), +104.0 at TT, +184.6 at FF | `signoff_2` |
+| Hold, func, every corner, extracted | >= 0 | +0.38 ps at FF, +6.2 at SS, +9.8 at TT | `signoff_2` |
+| Hold, shift, extracted | >= 0 | -329 ps at SS (707 endpoints, see above) | `signoff_2` |
+| Setup, shift (10 ns) | >= 0 | +833.7 ps | `signoff_2` |
+| Port register skew, every corner | 5% of the period (44.45 ps) | 63.8 ps at SS, 55.8 at TT, 51.6 at FF | `signoff_2` |
+| Clock pin slew at TT | 60 ps | 57.6 ps | `signoff_2` |
+| Static IR drop | 3% per rail | 3.12% on VSS | `signoff_2` |
+| Power at TT, workload | no limit set | 56.19 mW, 24.54 in macros, 9.59 in the clock | `signoff_2` |
+| DRC, routing | clean | 0 markers (65 of 324 windows), 0 router markers, no open or short | `signoff_2` |
+| LVS | clean | passes (metal traced to cell pins; ASAP7 has no LVS deck) | `signoff_2` |
+| Global route overflow | 0 | 0 | `route_3` |
+| Utilization (cells, taps, macros over core) | 47% at freeze | 46.6% placed, 50.6% final | `route_3`, `signoff_2` |
+| Outline | 4:1, long edges north and south | 355.32 x 88.83 um die | `route_3` |
+| SLVT share of cells | at most 32% | 4.3% | own floorplan check, `route_3` |
+| Scan chains | 16, balanced within 10 flops | 16 of 605 to 606 flops | own floorplan check, `route_3` |
+| Floorplan, pins, layers, macro tracks | as specified | 42 of 42 floorplan checks pass | `route_3` |
+| Planned size | about 48,000 cells | 51,540 at synthesis, 47,970 logic cells routed | `signoff_2` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 22 of 30, 18 of 20 | `signoff_2` |
+| Line and branch coverage | 90% | 100% lines, 100% branches | `signoff_2` |
+| Equivalence, gate simulation, crossings, structure | pass | pass | `signoff_2` |
+| Scan shift, four-state, alignment-net detour | own checks | see `runs/own_checks_2.rst` | `route_3` |
 
-Figures name the run that made them. Slack rests on typical-only SRAM views with a 10% derate, so
-every slack figure is an estimate.
+Figures name the run that made them. SRAM views are typical only, with a 10% derate, so slack on
+paths through the macros is an estimate.
 
 ## Layout of the repository
 
@@ -72,7 +75,7 @@ every slack figure is an estimate.
 | `tb/` | Self-checking top-level testbench |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration for synthesis and the project's own OpenROAD stages |
-| `scripts/` | The project's own checks: floorplan and scan targets, scan shift, four-state run, alignment nets, clock report |
+| `scripts/` | The project's own checks: floorplan and scan targets, scan shift, four-state run, alignment nets, clock report, route probe |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `runs/` | Table of runs and a record of each run that decided something |
 
