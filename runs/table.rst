@@ -1,8 +1,10 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is at SS with ideal clocks, 5% derates and 27 ps
-setup uncertainty, on wires estimated from placement, and rests on typical-only SRAM views. Overflow
+One row for each run that decided something. Slack is at SS with 5% derates and 27 ps setup
+uncertainty, on wires estimated from placement (ideal clocks before the clock tree), from global
+routes for ``route_3`` and from extracted wires for ``signoff_2`` (whose hold figure is shift mode's;
+func hold is +0.38 ps), and rests on typical-only SRAM views. Overflow
 and DRC counts come with routing.
 
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
@@ -21,4 +23,8 @@ Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps)
 ``place_6``                  5ca7fb8 placement       73.1     0        8.3       n/a      n/a   7,453
 ``cts_2`` (upright)          5ca7fb8 clock tree      -11.8    -25.6    -75.6     n/a      n/a   n/a
 ``route_2`` (upright)        5ca7fb8 global route    n/a      n/a      n/a       stopped  n/a   n/a
+``floorplan_back_to_back``   63a2549 route probe     4.3      0        9.6       81       n/a   7,441
+``cts_3`` (clean build)      095ecab clock tree      5.1      0        5.0       n/a      n/a   n/a
+``route_3``                  095ecab detailed route  0.1      0        7.4       0        0     8,626
+``signoff_2`` (extracted)    095ecab sign-off        -44.3    -206.5   -329.1    0        0     8,626
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
