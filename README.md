@@ -19,8 +19,7 @@ carrying their nets over the pairs, and the line macros in the east band.
 placement; `runs/rtl_freeze.rst`). The whole flow now runs from a clean checkout to a routed, filled
 GDS with 0 DRC markers and a full sign-off report (`runs/route_3.rst`, `runs/signoff_2.rst`, commit
 095ecab): 14 checks pass, routing, DRC, LVS, parasitics, corners, electrical, power and the SDC checks
-pass bar the pending rows that the run asked to remove, and five items stay open in
-`signoff/pending`:
+pass bar the pending rows that the run asked to remove, and these items stay open (the first five in `signoff/pending`):
 
 - setup in func at SS: -44.3 ps on ten input paths from `treq_ready`;
 - hold in shift: 707 endpoints, 703 of them D pins that capture nothing in shift mode (now left out by
@@ -28,7 +27,9 @@ pass bar the pending rows that the run asked to remove, and five items stay open
 - port register skew: 29 of 520 registers over 44.45 ps at SS, worst 63.8 ps;
 - static drop on VSS: 3.12% against 3% (M7 straps now every 20 um);
 - mutants: 22 of 30 caught, the eight survivors traced and unobservable at the ports;
-- the run record (`runs/signoff.csv`) has no row yet.
+- the run record (`runs/signoff.csv`) has no row yet;
+- the project's own alignment-net check fails: the 20 longest network nets, the offset selects' fan-out
+  of 26 to 50 loads, run 1.63 to 2.41 times their pins' half perimeter (`runs/own_checks_2.rst`).
 
 A second pass with those fixes and an ECO stage on the routed database (port register clocks, hold
 and setup on extracted wires) is at commit 9b77ddf; its results are not in this README until it has
@@ -58,7 +59,9 @@ run end to end.
 | Mutants caught | 26 of 30, 14 of 20 in control | 22 of 30, 18 of 20 | `signoff_2` |
 | Line and branch coverage | 90% | 100% lines, 100% branches | `signoff_2` |
 | Equivalence, gate simulation, crossings, structure | pass | pass | `signoff_2` |
-| Scan shift, four-state, alignment-net detour | own checks | see `runs/own_checks_2.rst` | `route_3` |
+| Scan shift through every chain | 16 chains shift | passes, 16 chains, 9,682 flops | own check, `route_3` |
+| Four-state run, control outputs after reset | no unknown | none unknown at 2,009 edges | own check, `route_3` |
+| Alignment network, routed length over pin-to-pin distance | at most 1.5 | fails: 20 longest nets 1.63 to 2.41 (fan-out nets of 26 to 50 loads over their pins' half perimeter) | own check, `route_3` |
 
 Figures name the run that made them. SRAM views are typical only, with a 10% derate, so slack on
 paths through the macros is an estimate.
