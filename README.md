@@ -19,7 +19,7 @@ carrying their nets over the pairs, and the line macros in the east band.
 placement; `runs/rtl_freeze.rst`). The whole flow now runs from a clean checkout to a routed, filled
 GDS with 0 DRC markers and a full sign-off report (`runs/route_3.rst`, `runs/signoff_2.rst`, commit
 095ecab): 14 checks pass, routing, DRC, LVS, parasitics, corners, electrical, power and the SDC checks
-pass bar the pending rows that the run asked to remove, and these items stay open (the first five in `signoff/pending`):
+pass bar the pending rows that the run asked to remove, and these items stay open (all but the last listed in `signoff/pending`):
 
 - setup in func at SS: -44.3 ps on ten input paths from `treq_ready`;
 - hold in shift: 707 endpoints, 703 of them D pins that capture nothing in shift mode (now left out by
