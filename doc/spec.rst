@@ -248,8 +248,11 @@ Clocks, resets and test
   and release. The second flop drives the synchronous resets and the AND gates on the ready and
   valid outputs, so the neighbours only ever see outputs timed from the clock.
 * Scan uses muxed-D flops in 16 chains balanced within 10 flops, shifted at 100 MHz on both clocks.
-  A chain that passes from `reg_clk` to `clk` flops gets a lockup latch. No chain ends on a
-  synchronizer's first stage, and the reset synchronizers stay off the chains.
+  All `reg_clk` flops lead chain 0 and pass to the `clk` flops through one lockup latch. No chain
+  ends on a synchronizer's first stage, and the reset synchronizers stay off the chains. Chains are
+  stitched by place before the clock tree and reordered leaf by leaf after it, so that most shift
+  steps stay under one leaf buffer. The chain ends drive `scan_out` and so count as port registers;
+  some of them sit behind clock gates.
 
 Floorplan
 ---------
