@@ -43,11 +43,16 @@ puts "scan flops: [llength $register_flops] on reg_clk, [llength $core_flops] on
 # No chain may end on the first stage of a synchronizer, which is any flop fed from the other domain.
 set first_stages {}
 foreach inst $register_flops {
+  # An output port among the endpoints comes back as the top cell, which has no database instance.
   foreach cell [get_fanout -flat -from [get_pins [$inst getName]/QN] -endpoints_only -only_cells] {
-    lappend first_stages [[sta::sta_to_db_inst $cell] getName]
+    set fanout [sta::sta_to_db_inst $cell]
+    if {$fanout ne "NULL"} {
+      lappend first_stages [$fanout getName]
+    }
   }
   foreach cell [get_fanin -flat -to [get_pins [$inst getName]/D] -startpoints_only -only_cells] {
-    if {![dict exists $register_set [sta::sta_to_db_inst $cell]]} {
+    set fanin [sta::sta_to_db_inst $cell]
+    if {$fanin ne "NULL" && ![dict exists $register_set $fanin]} {
       lappend first_stages [$inst getName]
     }
   }
