@@ -2,14 +2,13 @@ KLAYOUT := klayout
 VIEWS := $(BUILD)/views
 BACKEND_TCL := flow/checks.tcl flow/libraries.tcl $(SDC)
 
-.PHONY: cts global_route detail_route eco finish gds views clock-report
+.PHONY: cts global_route detail_route finish gds views clock-report
 
 # STAGE KEYS
 $(eval $(call stage_key,cts,flow/cts.tcl $(BACKEND_TCL),$(KEYS)/place.key))
 $(eval $(call stage_key,global_route,flow/global_route.tcl $(BACKEND_TCL),$(KEYS)/cts.key))
 $(eval $(call stage_key,detail_route,flow/detail_route.tcl $(BACKEND_TCL),$(KEYS)/global_route.key))
-$(eval $(call stage_key,eco,flow/eco.tcl $(BACKEND_TCL),$(KEYS)/detail_route.key))
-$(eval $(call stage_key,finish,flow/finish.tcl $(BACKEND_TCL),$(KEYS)/eco.key))
+$(eval $(call stage_key,finish,flow/finish.tcl $(BACKEND_TCL),$(KEYS)/detail_route.key))
 $(eval $(call stage_key,gds,flow/backend.mk,$(KEYS)/finish.key))
 $(eval $(call stage_key,views,flow/views.tcl $(BACKEND_TCL),$(KEYS)/finish.key))
 
@@ -17,14 +16,12 @@ $(eval $(call stage_key,views,flow/views.tcl $(BACKEND_TCL),$(KEYS)/finish.key))
 cts: $(BUILD)/8_cts.odb
 global_route: $(BUILD)/9_global_route.odb
 detail_route: $(BUILD)/10_detail_route.odb
-eco: $(BUILD)/10_eco.odb
 finish: $(BUILD)/11_final.odb
 
 $(eval $(call stage,8_cts,cts,$(BUILD)/7_place.odb))
 $(eval $(call stage,9_global_route,global_route,$(BUILD)/8_cts.odb))
 $(eval $(call stage,10_detail_route,detail_route,$(BUILD)/9_global_route.odb))
-$(eval $(call stage,10_eco,eco,$(BUILD)/10_detail_route.odb))
-$(eval $(call stage,11_final,finish,$(BUILD)/10_eco.odb))
+$(eval $(call stage,11_final,finish,$(BUILD)/10_detail_route.odb))
 
 # GDS
 # KLayout streams the final DEF with the cells' layouts. Its layer file is written beside the DEF, since
