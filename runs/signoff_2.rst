@@ -66,9 +66,8 @@ Causes read from the reports
 * Drop: VSS at a line macro, with M7 straps one pair every 40 um; signals use 0.6% of M7. The grid
   now has a pair every 20 um.
 
-The second pass (commit 9b77ddf) carries these changes and an ECO stage on the routed database that
-moves port registers more than 40 ps from the mean one level up or down the tree and repairs hold and
-setup on extracted wires.
+The second pass (commit b8a7bc5) carries these changes; at global route it also moves port registers
+more than 36 ps from the mean one level up or down the tree and repairs setup with 25 ps of margin.
 
 Own checks after the run
 ------------------------

@@ -31,9 +31,11 @@ pass bar the pending rows that the run asked to remove, and these items stay ope
 - the project's own alignment-net check fails: the 20 longest network nets, the offset selects' fan-out
   of 26 to 50 loads, run 1.63 to 2.41 times their pins' half perimeter (`runs/own_checks_2.rst`).
 
-A second pass with those fixes and an ECO stage on the routed database (port register clocks, hold
-and setup on extracted wires) is at commit 9b77ddf; its results are not in this README until it has
-run end to end.
+A second pass with those fixes is at commit b8a7bc5: the shift SDC exception, the scan stage's
+register-clock flops, M7 straps every 20 um, port register clocks moved a level at global route, and
+setup repaired there with 25 ps of margin. Its results are not in this README until it has run end to
+end. An ECO stage on the routed database was tried and withdrawn: its detailed route of 377 touched
+nets reached 1.6 million markers in its first iteration (`runs/eco_1.rst`).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
