@@ -29,5 +29,8 @@ grew from its first tenth on::
 The run was stopped there. The incremental global route in a session that never routed globally
 most likely left every untouched net without guides, so the router treated the routed wires as
 obstacles of nets it had to route again; this was not confirmed. The stage was withdrawn from the flow
-before the second pass, and its port register moves went into the global route stage, before detailed
-routing. Closing the last misses on the routed database remains open.
+before the second pass. Its port register moves were then tried in the global route stage, after the
+repair rounds, on a copy of ``route_3``'s global route database: 118 registers moved, and the hold repair
+after them stopped with EST-0104, so they were withdrawn too. The arrivals there put the tile request
+registers 99 ps behind the mean at SS, against 63.8 ps extracted, so a move decided on those estimates
+would not have matched sign-off anyway. Closing the last misses on the routed database remains open.

@@ -66,8 +66,8 @@ Causes read from the reports
 * Drop: VSS at a line macro, with M7 straps one pair every 40 um; signals use 0.6% of M7. The grid
   now has a pair every 20 um.
 
-The second pass (commit b8a7bc5) carries these changes; at global route it also moves port registers
-more than 36 ps from the mean one level up or down the tree and repairs setup with 25 ps of margin.
+The second pass (commit a4fce5a) carries these changes and repairs setup at global route with 25 ps
+of margin. It has no fix for the port register skew (``runs/eco_1.rst``).
 
 Own checks after the run
 ------------------------

@@ -31,11 +31,12 @@ pass bar the pending rows that the run asked to remove, and these items stay ope
 - the project's own alignment-net check fails: the 20 longest network nets, the offset selects' fan-out
   of 26 to 50 loads, run 1.63 to 2.41 times their pins' half perimeter (`runs/own_checks_2.rst`).
 
-A second pass with those fixes is at commit b8a7bc5: the shift SDC exception, the scan stage's
-register-clock flops, M7 straps every 20 um, port register clocks moved a level at global route, and
-setup repaired there with 25 ps of margin. Its results are not in this README until it has run end to
-end. An ECO stage on the routed database was tried and withdrawn: its detailed route of 377 touched
-nets reached 1.6 million markers in its first iteration (`runs/eco_1.rst`).
+A second pass with those fixes is at commit a4fce5a: the shift SDC exception, the scan stage's
+register-clock flops, M7 straps every 20 um, and setup repaired at global route with 25 ps of margin.
+Its results are not in this README until it has run end to end. The port register skew has no fix in
+it: an ECO stage on the routed database was withdrawn after its detailed route of 377 touched nets
+reached 1.6 million markers (`runs/eco_1.rst`), and moving the clock pins at global route stopped its
+hold repair with EST-0104 in a test.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
