@@ -4,7 +4,7 @@ Runs
 One row for each run that decided something. Slack is at SS with 5% derates and 27 ps setup
 uncertainty, on wires estimated from placement (ideal clocks before the clock tree), from global
 routes for ``route_3`` and from extracted wires for ``signoff_2`` (whose hold figure is shift mode's;
-func hold is +0.38 ps), and rests on typical-only SRAM views. Overflow
+func hold is +0.38 ps) and ``signoff_3`` (hold at FF), and rests on typical-only SRAM views. Overflow
 and DRC counts come with routing.
 
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
@@ -27,4 +27,5 @@ Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps)
 ``cts_3`` (clean build)      095ecab clock tree      5.1      0        5.0       n/a      n/a   n/a
 ``route_3``                  095ecab detailed route  0.1      0        7.4       0        0     8,626
 ``signoff_2`` (extracted)    095ecab sign-off        -44.3    -206.5   -329.1    0        0     8,626
+``signoff_3`` (extracted)    a4fce5a sign-off        18.5     0        -2.1      0        0     8,532
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
