@@ -24,8 +24,10 @@ DRC, LVS, power, IR drop, equivalence, gate simulation, crossings and the SDC ch
 - hold: 1.7 ps at SS on one endpoint and 2.1 ps at FF on five, all QN-to-SI scan steps;
 - slew: one pin at 330.4 ps at SS and nine at up to 323.0 ps at FF, against 320 ps;
 - port register skew: 13 of 520 registers over 44.45 ps, worst 73.6 ps at SS;
-- mutants: 22 of 30 caught, the eight survivors traced and unobservable at the ports;
-- the run record (`runs/signoff.csv`) has no row yet.
+- mutants: 22 of 30 caught, the eight survivors traced and unobservable at the ports.
+
+`runs/signoff.csv` holds the figures of that run, written by `signoff run --record`; a repeat of the
+run with HEAD's pending list gave SIGNOFF FAIL only on the pending row for that record, now removed.
 
 The project's own alignment-net check also fails: the 20 longest network nets, the offset selects'
 fan-out of 26 to 50 loads, run up to 2.41 times their pins' half perimeter (`runs/own_checks_2.rst`,
