@@ -409,8 +409,12 @@ useful skew on the short paths would cut their number; that is later work.
 Alignment selects
 ~~~~~~~~~~~~~~~~~
 
-Each pixel slice's offset and pair select registers drive 25 to 50 loads through placement buffers,
-spread across the middle band. Minimum Steiner trees routed some of those loads at up to 2.33 times
-their Manhattan distance from the driver (`signoff_3`), so the global route stage gives every net from
-the select registers through their buffers a Prim-Dijkstra tree (alpha 0.8), which trades a little
-total length for short paths to each load.
+Each half of each pixel slice has its own select registers: an offset for pair 0, an offset for pair
+1 and a pair select, 126 registers in all. An offset copy drives the multiplexers of eight bits of one
+pair, and a pair select the sixteen two-way multiplexers of eight bits. With one copy per pixel
+(`signoff_4`), each select drove 25 to 56 loads through placement buffers across the middle band,
+and even with short-path trees five of the network's 20 longest nets reached a load at more than 1.5
+times its Manhattan distance, worst 3.10 on a net of 56 loads. Minimum Steiner trees had routed some
+loads at up to 2.33 times their distance (`signoff_3`), so the global route stage still gives every
+net from the select registers through any buffers a Prim-Dijkstra tree (alpha 0.8), which trades a
+little total length for short paths to each load.

@@ -75,8 +75,11 @@ module sru_align #(
   end
 
   // ROTATION
-  // Each of the nine output pixels has its own copy of the offset and pair select, so that no
-  // select net crosses the network. The copies are kept, or synthesis would merge them.
+  // Each half of each of the nine output pixels has its own copies of the selects: an offset for
+  // pair 0, an offset for pair 1 and a pair select. A select net then drives the multiplexers of
+  // eight bits of one pair and stays within that group. With one copy per pixel, the alignment
+  // network report of runs/signoff_4.rst found a select net of 56 loads that reached one load at
+  // 3.1 times its distance. The copies are kept, or synthesis would merge them.
   logic [15:0][15:0] pixels0;
   logic [15:0][15:0] pixels1;
   logic [8:0][15:0]  aligned_top;
@@ -86,24 +89,30 @@ module sru_align #(
   assign pixels1 = pair1_data;
 
   for (genvar k = 0; k < 9; k++) begin : slice
-    logic [2:0]  offset;
-    logic        top_pair;
-    logic [3:0]  position;
-    logic [15:0] rotated0;
-    logic [15:0] rotated1;
+    for (genvar h = 0; h < 2; h++) begin : half
+      logic [2:0] offset0;
+      logic [2:0] offset1;
+      logic       top_pair;
+      logic [3:0] position0;
+      logic [3:0] position1;
+      logic [7:0] rotated0;
+      logic [7:0] rotated1;
 
-    (* keep *)
-    always_ff @(posedge history_clk) begin
-      offset   <= token_offset;
-      top_pair <= token_top_pair;
+      (* keep *)
+      always_ff @(posedge history_clk) begin
+        offset0  <= token_offset;
+        offset1  <= token_offset;
+        top_pair <= token_top_pair;
+      end
+
+      assign position0 = 4'(k) + {1'b0, offset0};
+      assign position1 = 4'(k) + {1'b0, offset1};
+      assign rotated0  = pixels0[position0][8*h +: 8];
+      assign rotated1  = pixels1[position1][8*h +: 8];
+
+      assign aligned_top[k][8*h +: 8]    = top_pair ? rotated1 : rotated0;
+      assign aligned_bottom[k][8*h +: 8] = top_pair ? rotated0 : rotated1;
     end
-
-    assign position = 4'(k) + {1'b0, offset};
-    assign rotated0 = pixels0[position];
-    assign rotated1 = pixels1[position];
-
-    assign aligned_top[k]    = top_pair ? rotated1 : rotated0;
-    assign aligned_bottom[k] = top_pair ? rotated0 : rotated1;
   end
 
   // WINDOW
