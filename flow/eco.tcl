@@ -136,49 +136,97 @@ global_route -end_incremental
 global_connect
 check_supplies
 
-# DETAILED ROUTE
-# Should a pin next to a new cell still lose its access point (DRT-1231), the nets of every cell within
-# 3 um of a new or resized cell lose their wires too and the route runs again.
-if {[catch {detailed_route -output_drc $reports/10_eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
-  puts "detailed route stopped: $message"
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set reach [expr {3 * $dbu}]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} continue
-    lappend boxes [$inst getBBox]
+# CLOCK NON-DEFAULT RULES
+# The tree builder gives the clock root nets a rule of double spacing (77 nets in signoff_4). Reading
+# the routed database back, the router checks that spacing on the pin-access vias and wires that its
+# first route left beside the rails and other nets, and found about 200 M1 and M2 spacing markers, 202
+# of 210 on those clock nets (runs/eco_3.rst), which sign-off's DRC does not find and no iteration
+# removed; they kept the router ripping up boxes across the die until it stopped with DRT-1231. The
+# rule comes off for the ECO's route: the clock wires keep the spacing that they were routed with, and
+# only a clock net that the ECO reroutes takes the default rule.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
   }
+}
+puts "ECO: non-default rule taken off $ndr_nets nets"
+
+# DETAILED ROUTE
+# The router can stop with DRT-1231 (a pin without an access point) on a net that the ECO never
+# touched, in an iteration whose route boxes cut that pin (runs/eco_2.rst). It names the pin only in
+# its log line, so the route's log is kept as it runs and read back: every net on the named pin's cell
+# loses its wires and the route runs again, up to two times. Should it stop once more, every signal
+# wire goes and the whole block routes again along the global route's guides, which the database
+# keeps for every net. Markers are written after each iteration, so that their places can be read.
+proc eco_route {attempt} {
+  global reports
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/10_eco_drc_$attempt.rpt -drc_report_iter_step 1 -verbose 1} message]
+  set log [utl::teeStringEnd]
+  return [list $failed $message $log]
+}
+
+proc eco_unroute_named {log} {
+  set block [ord::get_db_block]
+  set named [regexp -all -inline {Pin (\S+) does not have access point} $log]
   set ripped 0
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set near 0
-    foreach other $boxes {
-      if {[$box xMax] + $reach >= [$other xMin] && [$box xMin] - $reach <= [$other xMax] &&
-          [$box yMax] + $reach >= [$other yMin] && [$box yMin] - $reach <= [$other yMax]} {
-        set near 1
-        break
-      }
+  set pins {}
+  foreach {line pin} $named {
+    lappend pins $pin
+    set cut [string last "/" $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    if {$cut < 1 || $inst eq "NULL"} {
+      error "the router named pin $pin, which is not in the database"
     }
-    if {!$near} continue
-    foreach pin [$inst getITerms] {
-      set net [$pin getNet]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
       odb::dbWire_destroy [$net getWire]
       incr ripped
     }
   }
-  puts "ECO: wires of $ripped nets near the new cells removed, routing again"
-  if {[catch {detailed_route -output_drc $reports/10_eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
-    # The routed database then goes on unchanged, so that the misses show at sign-off.
-    puts "ECO NOT APPLIED: detailed route stopped again: $message"
-    # The copy keeps the source's time stamp, cut to whole seconds, so it is stamped anew: otherwise a
-    # later make sees 10_eco.odb older than 10_detail_route.odb and runs this stage again.
-    file copy -force $build/10_detail_route.odb $build/10_eco.odb
-    file mtime $build/10_eco.odb [clock seconds]
-    exit 0
+  if {![llength $pins]} {
+    error "the router stopped without naming a pin"
   }
+  puts "ECO: pins without access [lsort -unique $pins]: wires of $ripped nets on their cells removed"
 }
+
+proc eco_keep_routed_database {reason} {
+  global build
+  # The routed database then goes on unchanged, so that the misses show at sign-off.
+  puts "ECO NOT APPLIED: $reason"
+  # The copy keeps the source's time stamp, cut to whole seconds, so it is stamped anew: otherwise a
+  # later make sees 10_eco.odb older than 10_detail_route.odb and runs this stage again.
+  file copy -force $build/10_detail_route.odb $build/10_eco.odb
+  file mtime $build/10_eco.odb [clock seconds]
+  exit 0
+}
+
+set attempt 1
+while 1 {
+  lassign [eco_route $attempt] failed message log
+  if {!$failed} break
+  puts "ECO: detailed route $attempt stopped: $message"
+  if {$attempt == 4} {
+    eco_keep_routed_database "the route along the guides stopped too: $message"
+  }
+  if {$attempt < 3 && [catch {eco_unroute_named $log} reason]} {
+    eco_keep_routed_database $reason
+  }
+  if {$attempt == 3} {
+    set ripped 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr ripped
+    }
+    puts "ECO: wires of all $ripped routed nets removed, routing along the guides"
+  }
+  incr attempt
+}
+puts "ECO: detailed route $attempt finished"
 check_antennas -report_file $reports/10_eco_antennas.txt
 write_db $build/10_eco.odb
 
