@@ -99,12 +99,13 @@ test:
 	$(MAKE) check-floorplan
 
 # SIGN-OFF
-# Every stage to GDS and the hand-off views, the full signoff run, then the project's own checks on
+# Every stage to GDS and the hand-off views, the full signoff run (its figures written to
+# runs/signoff.csv), then the project's own checks on
 # the routed database. Each step runs even when an earlier check fails, and the target fails if any
 # of them did.
 signoff: gds views
 	status=0; \
-	$(SIGNOFF) --out build/signoff-full -j $(THREADS) || status=1; \
+	$(SIGNOFF) --record --out build/signoff-full -j $(THREADS) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) scan-shift SCAN_DATABASE=$(BUILD)/11_final.odb || status=1; \
 	$(MAKE) four-state || status=1; \

@@ -496,6 +496,7 @@ proc report_port_registers {label} {
   set mean [clock_mean]
   set worst 0.0
   set over 0
+  set near {}
   foreach pin [port_registers] {
     if {[lsearch -exact $::register_clock_pins $pin] >= 0} continue
     set offset [expr {[pin_arrival $pin] - $mean}]
@@ -505,9 +506,15 @@ proc report_port_registers {label} {
     if {abs($offset) > 44.45} {
       incr over
     }
+    if {abs($offset) > 40.0} {
+      lappend near [format "  %.1f ps %s on %s" $offset [[$pin getInst] getName] [[$pin getNet] getName]]
+    }
   }
   puts [format "port registers %s: clk mean arrival %.1f ps at SS, worst offset %.1f ps, %d over 44.45 ps" \
     $label $mean $worst $over]
+  if {[llength $near]} {
+    puts "port registers over 40 ps from the mean:\n[join $near \n]"
+  }
 }
 # SCAN ORDER ALONG THE TREE
 # The chains were stitched by location before the tree existed, so a shift step often crosses from one
@@ -694,91 +701,108 @@ report_port_registers "on global routes, before the changes"
 # below it (moving 40 display registers onto the
 # net above their leaf loaded it so far that they stayed 50 ps late). Early port registers take BUFx4
 # buffers on their clock pins, one for each 38 ps, the leaf's early port registers sharing them.
-set mean [clock_mean]
-set late {}
-set early {}
-foreach pin [port_registers] {
-  if {[lsearch -exact $register_clock_pins $pin] >= 0} continue
-  set offset [expr {[pin_arrival $pin] - $mean}]
-  set leaf [$pin getNet]
-  if {$offset > 25.0} {
-    dict lappend late [$leaf getName] $offset
-  } elseif {$offset < -25.0} {
-    dict lappend early [$leaf getName] [list $pin $offset]
-  }
-}
-set leaf_moves {}
-dict for {name offsets} $late {
-  set leaf [$block findNet $name]
-  set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
-  set driver [driver_of $leaf]
-  if {$driver eq "NULL"} continue
-  set cell [lindex [get_lib_cells */[[[$driver getInst] getMaster] getName]] 0]
-  if {![get_property $cell is_buffer] || [llength [lindex [tree_below $leaf] 1]] > 48} {
-    puts "[llength $offsets] port registers on $name, $offset ps late behind [[$driver getInst] getName], left"
-    continue
-  }
-  set input [[$driver getInst] findITerm A]
-  set start [pin_arrival $input]
-  set best [$input getNet]
-  set best_offset $offset
-  set net [$input getNet]
-  while {![llength [$net getBTerms]]} {
-    set upper [driver_of $net]
-    if {$upper eq "NULL"} break
-    set cell [lindex [get_lib_cells */[[[$upper getInst] getMaster] getName]] 0]
-    if {![get_property $cell is_buffer]} break
-    set upper_input [[$upper getInst] findITerm A]
-    set shifted [expr {$offset - ($start - [pin_arrival $upper_input])}]
-    set net [$upper_input getNet]
-    if {abs($shifted) < abs($best_offset)} {
-      set best $net
-      set best_offset $shifted
+proc balance_port_registers {round threshold} {
+  global block register_clock_pins index
+  set first $index
+  set mean [clock_mean]
+  set late {}
+  set early {}
+  foreach pin [port_registers] {
+    if {[lsearch -exact $register_clock_pins $pin] >= 0} continue
+    set offset [expr {[pin_arrival $pin] - $mean}]
+    set leaf [$pin getNet]
+    if {$offset > $threshold} {
+      dict lappend late [$leaf getName] $offset
+    } elseif {$offset < -$threshold} {
+      dict lappend early [$leaf getName] [list $pin $offset]
     }
   }
-  if {$best ne [$input getNet]} {
-    lappend leaf_moves [$driver getInst] $best $name [llength $offsets] $offset $best_offset
+  set leaf_moves {}
+  dict for {name offsets} $late {
+    set leaf [$block findNet $name]
+    set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    set driver [driver_of $leaf]
+    if {$driver eq "NULL"} continue
+    set cell [lindex [get_lib_cells */[[[$driver getInst] getMaster] getName]] 0]
+    if {![get_property $cell is_buffer] || [llength [lindex [tree_below $leaf] 1]] > 48} {
+      puts "[llength $offsets] port registers on $name, $offset ps late behind [[$driver getInst] getName], left"
+      continue
+    }
+    set input [[$driver getInst] findITerm A]
+    set start [pin_arrival $input]
+    set best [$input getNet]
+    set best_offset $offset
+    set net [$input getNet]
+    while {![llength [$net getBTerms]]} {
+      set upper [driver_of $net]
+      if {$upper eq "NULL"} break
+      set cell [lindex [get_lib_cells */[[[$upper getInst] getMaster] getName]] 0]
+      if {![get_property $cell is_buffer]} break
+      set upper_input [[$upper getInst] findITerm A]
+      set shifted [expr {$offset - ($start - [pin_arrival $upper_input])}]
+      set net [$upper_input getNet]
+      if {abs($shifted) < abs($best_offset)} {
+        set best $net
+        set best_offset $shifted
+      }
+    }
+    if {$best ne [$input getNet]} {
+      lappend leaf_moves [$driver getInst] $best $name [llength $offsets] $offset $best_offset
+    }
   }
+  # insert_buffer before a single load legalizes the new buffer, which needs the detailed placer's state
+  # of this session (it stopped with SIGFPE in pointOffMacro without it), set by the legalization above.
+  dict for {name entries} $early {
+    set offsets [lmap entry $entries {lindex $entry 1}]
+    set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    set steps [expr {round(-$offset / 38.0)}]
+    set loads [lmap entry $entries {get_pins "[[[lindex $entry 0] getInst] getName]/CLK"}]
+    for {set step 0} {$step < $steps} {incr step} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
+        -buffer_name port_delay_${round}_$index -net_name port_delay_${round}_$index
+      incr index
+    }
+    puts [format "%d port registers on %s, %.1f ps early, delayed by %d buffers" [llength $entries] $name $offset $steps]
+  }
+  foreach {inst net name count before after} $leaf_moves {
+    set pin "[$inst getName]/A"
+    disconnect_pin [get_nets [[[$inst findITerm A] getNet] getName]] [get_pins $pin]
+    connect_pin [get_nets [$net getName]] [get_pins $pin]
+    puts [format "%d port registers on %s, %.1f ps late, leaf buffer moved to %s for %.1f ps" \
+      $count $name $before [$net getName] $after]
+  }
+  puts "port register leaves, pass $round: [expr {[llength $leaf_moves] / 6}] moved up, [expr {$index - $first}] delay buffers"
 }
-# insert_buffer before a single load legalizes the new buffer, which needs the detailed placer's state
-# of this session (it stopped with SIGFPE in pointOffMacro without it), set by the legalization above.
+# A pass edits the tree, repairs, legalizes and routes the clock nets globally again. The second pass
+# starts from the first one's measured arrivals: a leaf moved up can land later than its estimate (a
+# register's own buffer far from the net above it), and the placement of the first trial at the
+# replicated selects left 7 port registers over 44.45 ps after one pass (runs/cts_5.rst). The second
+# pass acts only on registers over 36 ps from the mean, which leaves 8 ps for the difference between
+# global routes and extraction: acting on every register over 25 ps, it moved 27 leaves up onto a few
+# nets, whose added load made registers already there 41 ps late.
+proc repair_and_route_clocks {} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin 10 -verbose
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+  check_macros
+  global_connect
+  check_constraints
+  check_supplies
+  global_route -congestion_iterations 100
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+}
 set index 0
-dict for {name entries} $early {
-  set offsets [lmap entry $entries {lindex $entry 1}]
-  set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
-  set steps [expr {round(-$offset / 38.0)}]
-  set loads [lmap entry $entries {get_pins "[[[lindex $entry 0] getInst] getName]/CLK"}]
-  for {set step 0} {$step < $steps} {incr step} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
-      -buffer_name port_delay_$index -net_name port_delay_$index
-    incr index
-  }
-  puts [format "%d port registers on %s, %.1f ps early, delayed by %d buffers" [llength $entries] $name $offset $steps]
-}
-foreach {inst net name count before after} $leaf_moves {
-  set pin "[$inst getName]/A"
-  disconnect_pin [get_nets [[[$inst findITerm A] getNet] getName]] [get_pins $pin]
-  connect_pin [get_nets [$net getName]] [get_pins $pin]
-  puts [format "%d port registers on %s, %.1f ps late, leaf buffer moved to %s for %.1f ps" \
-    $count $name $before [$net getName] $after]
-}
-puts "port register leaves: [expr {[llength $leaf_moves] / 6}] moved up, $index delay buffers"
-estimate_parasitics -placement
-
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-check_macros
-global_connect
-check_constraints
-check_supplies
+balance_port_registers 1 25.0
+repair_and_route_clocks
+report_port_registers "after the first pass, on global routes"
 
 # PORT REGISTERS AT THE TREE
-global_route -congestion_iterations 100
-estimate_parasitics -global_routing
-report_worst_slack -max
+balance_port_registers 2 36.0
+repair_and_route_clocks
 report_port_registers "at the tree, on global routes"
 
 # REPORTS AT SS AND FF
