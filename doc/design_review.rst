@@ -215,8 +215,10 @@ Findings
        from the driver, which the half-perimeter figure could not show
      - low
      - The check measures each connection, and the global route stage gives the select nets
-       Prim-Dijkstra trees
-     - `make align-nets`, `make align-nets-test`
+       Prim-Dijkstra trees. With those trees five of the 20 longest nets still reached a load at over
+       1.5 times its distance (worst 3.10 on a select net of 56 loads, `signoff_4`), so each half of
+       each pixel slice has its own select registers per pair (RTL, 126 registers for 36)
+     - `make align-nets`, `make align-nets-test`, `runs/signoff_5.rst`
    * - A9
      - The floorplan stage recomputed the outline from the synthesized area on every run, while the
        outline is fixed at freeze
@@ -229,3 +231,19 @@ Findings
      - low
      - Density 0.45 (specification, Placement)
      - Placement pictures of `signoff_4`, placement and global route slack
+   * - A11
+     - The ECO stage's router judged the clock nets' double-spacing rule on wires and vias that the
+       first route had placed by the default rule: about 200 M1 and M2 markers across the die, which
+       sign-off's DRC does not find, stood through every iteration and led to DRT-1231 on a pin that
+       the ECO had not touched, so the stage left the routed database unchanged (`signoff_4`)
+     - medium
+     - The ECO stage takes the rule off the clock nets before its route, and on DRT-1231 unroutes the
+       named pin's nets and routes again
+     - `runs/eco_3.rst`, `runs/eco_3_signoff.rst`, sign-off `slack` of `runs/signoff_5.rst`
+   * - A12
+     - The clock tree stage's port-register pass estimated a moved leaf from the arrival at the net
+       above; leaves with a far buffer, and nets that took several moved leaves, came out later, leaving
+       7 port registers over 44.45 ps at the tree on the replicated selects' placement
+     - medium
+     - A second pass from the measured arrivals, on port registers over 36 ps from the mean
+     - `runs/cts_5.rst`, `make clock-report`, sign-off `clocks` of `runs/signoff_5.rst`

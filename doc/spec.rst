@@ -371,7 +371,12 @@ had estimated 18 ps. Global-route parasitics put the same registers at 70 ps, wi
 extraction for every port register. The clock tree stage therefore routes the design globally once the
 tree is built and read the port registers' arrivals from those routes. A leaf whose port registers are
 more than 25 ps late has its buffer moved up the tree, and port registers more than 25 ps early take a
-delay buffer for each 38 ps.
+delay buffer for each 38 ps. A moved leaf can land away from its estimate, since its buffer may then
+drive a long wire from the net above, and leaves moved onto one net load it. The stage therefore
+repairs, legalizes, routes the clock nets globally again and makes a second pass from the measured
+arrivals, on port registers more than 36 ps off, which leaves 8 ps for the difference between global
+routes and extraction (`runs/cts_5.rst`: 46.9 ps after one pass, 34.6 after two, on the placement of
+the replicated selects).
 
 Margins before routing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -392,6 +397,13 @@ Slew            up to 20% higher                       20%            global rou
 What extraction still finds is repaired by the ECO stage on the routed database, with a hold margin of
 4 ps and a slew margin of 5%, since its timing reads the detailed route stage's SPEF, which matches
 sign-off's figures exactly on the same database.
+
+Before its route, the ECO stage takes the tree builder's double-spacing rule off the 77 clock nets
+that carry it. Reading the routed database back, the router judges that rule on vias and wires that
+its first route placed by the default rule, and about 200 such markers, which sign-off's DRC does not
+find, stood through every iteration and led to DRT-1231 on an untouched pin (`runs/eco_3.rst`). The
+clock wires keep the spacing they were routed with; only a clock net that the ECO reroutes would take
+the default rule.
 
 Hold buffers
 ~~~~~~~~~~~~
