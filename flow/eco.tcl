@@ -81,6 +81,50 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# CLOCK PIN SLEW
+# Sign-off bounds the slew at every register clock pin to 60 ps at TT. A register that the tree builder
+# hangs on a trunk net near its driver shares that net's slew: in the closure run of the replicated
+# selects, line_buffer.window_confidence[11] sat on a level-one net that drives 14 leaf buffers over
+# 117 um and read 63.2 ps at TT and 79.3 ps at SS (runs/signoff_5.rst). Each register clock pin over
+# 70 ps at SS, about 56 ps at TT by that pin's ratio of 1.255, gets a BUFx4 of its own beside the
+# register, ahead of the timing repair. A buffer before a single load is legalized at once, which needs
+# the detailed placer's state, so the placer first runs with every cell locked.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set slow_clock_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+  if {[get_property $pin slew_max] > 70.0} {
+    lappend slow_clock_pins $pin
+  }
+}
+if {[llength $slow_clock_pins]} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+set index 0
+foreach pin $slow_clock_pins {
+  set name [get_full_name $pin]
+  set slew [get_property $pin slew_max]
+  lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clock_pin_$index -net_name clock_pin_$index
+  puts [format "ECO: clock pin %s at %.1f ps at SS takes a buffer of its own" $name $slew]
+  incr index
+}
+puts "ECO: [llength $slow_clock_pins] register clock pins over 70 ps at SS"
+
 repair_design -slew_margin 5
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 4 -verbose
