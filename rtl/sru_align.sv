@@ -90,13 +90,15 @@ module sru_align #(
 
   for (genvar k = 0; k < 9; k++) begin : slice
     for (genvar h = 0; h < 2; h++) begin : half
-      logic [2:0] offset0;
-      logic [2:0] offset1;
-      logic       top_pair;
-      logic [3:0] position0;
-      logic [3:0] position1;
-      logic [7:0] rotated0;
-      logic [7:0] rotated1;
+      logic [2:0]  offset0;
+      logic [2:0]  offset1;
+      logic        top_pair;
+      logic [3:0]  position0;
+      logic [3:0]  position1;
+      logic [15:0] pixel0;
+      logic [15:0] pixel1;
+      logic [7:0]  rotated0;
+      logic [7:0]  rotated1;
 
       (* keep *)
       always_ff @(posedge history_clk) begin
@@ -107,8 +109,10 @@ module sru_align #(
 
       assign position0 = 4'(k) + {1'b0, offset0};
       assign position1 = 4'(k) + {1'b0, offset1};
-      assign rotated0  = pixels0[position0][8*h +: 8];
-      assign rotated1  = pixels1[position1][8*h +: 8];
+      assign pixel0    = pixels0[position0];
+      assign pixel1    = pixels1[position1];
+      assign rotated0  = pixel0[8*h +: 8];
+      assign rotated1  = pixel1[8*h +: 8];
 
       assign aligned_top[k][8*h +: 8]    = top_pair ? rotated1 : rotated0;
       assign aligned_bottom[k][8*h +: 8] = top_pair ? rotated0 : rotated1;
