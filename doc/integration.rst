@@ -10,6 +10,12 @@ the function in `spec.rst`.
 Unless stated otherwise, every figure here was measured on the closure run (runs/signoff_4.rst, commit
 f31d64d), from its routed database, through the hand-off views described at the end.
 
+The later closure build (runs/signoff_5.rst, replicated alignment selects) writes its views by the same
+`make views`, and its views check passes, but this note has not been redrawn from them. What that run
+changes here: 16 chains of 611 to 612 flops, no hold miss (hold +3.4 ps at FF, setup +34.5 ps at SS),
+port register skew 42.7 ps at SS, slew at most 272.5 ps, drop 2.23% (15.6 mV) on `VSS`, and 126
+alignment select registers in place of 36. Pins and supplies are unchanged.
+
 Pins
 ----
 

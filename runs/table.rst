@@ -39,4 +39,13 @@ Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps)
 ``signoff_4`` global route   f31d64d global route    28.8     0        14.5      0        n/a   n/a
 ``signoff_4`` (extracted)    f31d64d sign-off        62.3     0        -3.5      0        0     8,624
 ``release_1`` (extracted)    f31d64d release         62.3     0        -3.5      0        0     8,624
+``eco_3`` (on ``signoff_4``) trial   ECO             62.5     0        1.3       n/a      0     n/a
+``eco_3`` sign-off           f31d64d sign-off        62.8     0        1.3       0        0     8,626
+``cts_5`` one pass           trial   clock tree      8.2      0        6.5       n/a      n/a   n/a
+``cts_5`` two passes, 36 ps  trial   clock tree      8.2      0        10.0      n/a      n/a   n/a
+``signoff_5`` place          ea9b031 placement       87.1     0        10.5      n/a      n/a   7,522
+``signoff_5`` clock tree     ea9b031 clock tree      8.2      0        10.0      n/a      n/a   n/a
+``signoff_5`` global route   ea9b031 global route    25.7     0        13.6      0        n/a   n/a
+``signoff_5`` first make     ea9b031 sign-off        33.1     0        3.4       0        0     8,566
+``signoff_5`` (extracted)    81d5d1b sign-off        34.5     0        3.4       0        0     8,566
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
