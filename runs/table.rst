@@ -48,4 +48,6 @@ Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps)
 ``signoff_5`` global route   ea9b031 global route    25.7     0        13.6      0        n/a   n/a
 ``signoff_5`` first make     ea9b031 sign-off        33.1     0        3.4       0        0     8,566
 ``signoff_5`` (extracted)    81d5d1b sign-off        34.5     0        3.4       0        0     8,566
+``cts_6`` committed rule     2659d50 clock tree      19.6     0        10.0      n/a      n/a   n/a
+``cts_6`` span rule          trial   clock tree      20.0     0        10.0      n/a      n/a   n/a
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
