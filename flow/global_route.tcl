@@ -32,45 +32,57 @@ set reports $build/reports
 file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+# M6 is the only horizontal layer over the tile macros, whose obstructions reach M4, and about 440 nets
+# cross each macro pair there: the global route of runs/signoff_5.rst used three to six of the five or so
+# M6 tracks that a 0.57 um row offers at an adjustment of 0.25, and nets that found a row full near their
+# pins took one up to 16 um away (the alignment network's _27982_, 89.0 um of guides for 55.1 um of pin
+# half perimeter). M6 has no pins to reach and carries long runs, so it keeps a reserve of 0.10: a global
+# route of that build's repaired netlist (no timing loaded) then left 140 of the network's 5,642 nets with
+# guides over 10 um longer than their half perimeter, against 179 at 0.25, and 8 of its 100 longest nets
+# over 1.3 times it, against 28.
+set_global_routing_layer_adjustment M6 0.10
 
 # ALIGNMENT SELECTS
 # The offset and pair selects of each pixel slice fan out through buffers to 25 to 50 loads across the
 # middle band. Minimum Steiner trees routed some loads at up to 2.3 times their distance from the driver
 # (runs/own_checks_3.rst), so these nets get Prim-Dijkstra trees that favour short paths to each load.
-set block [ord::get_db_block]
-set front {}
-foreach inst [$block getInsts] {
-  if {![string match "history.align.slice*" [$inst getName]] || ![[$inst getMaster] isSequential]} continue
-  foreach pin [$inst getITerms] {
-    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-      lappend front [$pin getNet]
-    }
-  }
-}
-set select_nets {}
-while {[llength $front]} {
-  set net [lindex $front end]
-  set front [lrange $front 0 end-1]
-  if {[dict exists $select_nets [$net getName]]} continue
-  dict set select_nets [$net getName] 1
-  foreach pin [$net getITerms] {
-    if {![$pin isInputSignal]} continue
-    set master [[[$pin getInst] getMaster] getName]
-    if {![string match BUF* $master] && ![string match INV* $master]} continue
-    foreach output [[$pin getInst] getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend front [$output getNet]
+proc set_select_alpha {} {
+  set block [ord::get_db_block]
+  set front {}
+  foreach inst [$block getInsts] {
+    if {![string match "history.align.slice*" [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        lappend front [$pin getNet]
       }
     }
   }
+  set select_nets {}
+  while {[llength $front]} {
+    set net [lindex $front end]
+    set front [lrange $front 0 end-1]
+    if {[dict exists $select_nets [$net getName]]} continue
+    dict set select_nets [$net getName] 1
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set master [[[$pin getInst] getMaster] getName]
+      if {![string match BUF* $master] && ![string match INV* $master]} continue
+      foreach output [[$pin getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend front [$output getNet]
+        }
+      }
+    }
+  }
+  if {![dict size $select_nets]} {
+    error "no alignment select nets found"
+  }
+  foreach name [dict keys $select_nets] {
+    set_routing_alpha 0.8 -net $name
+  }
+  puts "alignment select nets with Prim-Dijkstra trees: [dict size $select_nets]"
 }
-if {![dict size $select_nets]} {
-  error "no alignment select nets found"
-}
-foreach name [dict keys $select_nets] {
-  set_routing_alpha 0.8 -net $name
-}
-puts "alignment select nets with Prim-Dijkstra trees: [dict size $select_nets]"
+set_select_alpha
 
 global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $reports/9_congestion.rpt
@@ -101,6 +113,20 @@ for {set round 1} {$round <= 2} {incr round} {
   report_worst_slack -min
 }
 check_placement -verbose
+
+# GUIDES FOR DETAILED ROUTING
+# Each repair round routes the nets it touched again on a grid that the other nets already fill. On the
+# global-route database of runs/signoff_5.rst, net2893 of the alignment network had guides 1.04 times its
+# pin half perimeter after the clock tree stage's route and 1.45 after the repair rounds, and _27982_
+# 1.59; one full global route of that repaired netlist with the selects' trees (no timing loaded) gave
+# 1.05 and 1.00, and a second full route in the same session gave the same guides. So the guides that
+# detailed routing follows come from one full global route of the final netlist.
+set_select_alpha
+global_route -congestion_iterations 100 -verbose -congestion_report_file $reports/9_congestion_final.rpt
+estimate_parasitics -global_routing
+puts "after the final global route"
+report_worst_slack -max
+report_worst_slack -min
 global_connect
 check_constraints
 check_supplies
