@@ -50,4 +50,5 @@ Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps)
 ``signoff_5`` (extracted)    81d5d1b sign-off        34.5     0        3.4       0        0     8,566
 ``cts_6`` committed rule     2659d50 clock tree      19.6     0        10.0      n/a      n/a   n/a
 ``cts_6`` span rule          trial   clock tree      20.0     0        10.0      n/a      n/a   n/a
+``route_5`` M6 at 0.10       trial   global route    n/a      n/a      n/a       0        n/a   n/a
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
