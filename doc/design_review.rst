@@ -217,8 +217,13 @@ Findings
      - The check measures each connection, and the global route stage gives the select nets
        Prim-Dijkstra trees. With those trees five of the 20 longest nets still reached a load at over
        1.5 times its distance (worst 3.10 on a select net of 56 loads, `signoff_4`), so each half of
-       each pixel slice has its own select registers per pair (RTL, 126 registers for 36)
-     - `make align-nets`, `make align-nets-test`, `runs/signoff_5.rst`
+       each pixel slice has its own select registers per pair (RTL, 126 registers for 36). Three
+       of the 20 still exceeded 1.5 (`signoff_5`, worst 2.03), on rows of M6 over the tile macros that
+       the crossings fill and on detailed-routing trees; M6 then got a reserve of 0.10 and detailed
+       routing the guides of one full global route, and 2 of the 20 still exceed it (`signoff_6`,
+       worst 2.71 on a 3.05 um connection). Open after these three attempts
+     - `make align-nets`, `make align-nets-test`, `runs/route_5.rst`, `runs/signoff_5.rst`,
+       `runs/signoff_6.rst`
    * - A9
      - The floorplan stage recomputed the outline from the synthesized area on every run, while the
        outline is fixed at freeze

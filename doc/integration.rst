@@ -7,14 +7,9 @@ motion estimator to the west. Signal pins lie on the west edge on M4 and on the 
 on M5. The supplies are M9 straps. The ports, registers and ordering rules are in `interface.rst`, and
 the function in `spec.rst`.
 
-Unless stated otherwise, every figure here was measured on the closure run (runs/signoff_4.rst, commit
-f31d64d), from its routed database, through the hand-off views described at the end.
-
-The later closure build (runs/signoff_5.rst, replicated alignment selects) writes its views by the same
-`make views`, and its views check passes, but this note has not been redrawn from them. What that run
-changes here: 16 chains of 611 to 612 flops, no hold miss (hold +3.4 ps at FF, setup +34.5 ps at SS),
-port register skew 42.7 ps at SS, slew at most 272.5 ps, drop 2.23% (15.6 mV) on `VSS`, and 126
-alignment select registers in place of 36. Pins and supplies are unchanged.
+Unless stated otherwise, every figure here was measured on the closure run `signoff_6`
+(runs/signoff_6.rst, commit c8c1ce5), from its routed database, through the hand-off views described
+at the end.
 
 Pins
 ----
@@ -54,7 +49,7 @@ parent's M9 straps take the block's pitch and offsets and run onto the pin strap
 width. The abstract obstructs M1 to M9 over the whole block up to x 353.38, so no other parent wire may
 cross it.
 
-The block's own static IR drop is 2.05% (14.4 mV) on `VSS`, the worse rail, and 1.76% (12.3 mV) on
+The block's own static IR drop is 2.40% (16.8 mV) on `VSS`, the worse rail, and 1.76% (12.3 mV) on
 `VDD`, with the supplies ideal at the M9 pins. Each tile macro is charged its Liberty power at the
 workload plus the 4 mW that the requirements assume, about 7.2 mW in all, and each line macro its
 Liberty power, about 2.9 mW. The parent's drop up to the M9
@@ -78,20 +73,20 @@ of its corner, since the tree is the same and every register is clocked in both 
 Clock       Corner  Mean register arrival    Reference register,      Liberty clock tree path,
                     (ps)                     early and late (ps)      min and max, rise (ps)
 =========== ======= ======================== ======================== =========================
-`clk`       SS      412.4                    385.9, 438.9             260.6, 461.1
-`clk`       TT      312.8                    292.7, 332.8             202.4, 354.4
-`clk`       FF      256.6                    239.5, 273.6             168.2, 292.9
-`reg_clk`   SS      76.2                     70.0, 82.4               61.7, 69.9
-`reg_clk`   TT      57.3                     52.8, 61.8               47.3, 53.8
-`reg_clk`   FF      46.8                     43.2, 50.3               39.3, 45.1
+`clk`       SS      390.3                    363.3, 417.4             234.4, 440.4
+`clk`       TT      294.7                    274.8, 314.7             183.6, 341.3
+`clk`       FF      240.8                    225.7, 256.0             153.7, 285.7
+`reg_clk`   SS      76.8                     70.6, 83.0               60.8, 70.5
+`reg_clk`   TT      57.5                     53.1, 62.1               46.6, 54.2
+`reg_clk`   FF      46.6                     43.0, 50.0               38.5, 45.0
 =========== ======= ======================== ======================== =========================
 
 The arrivals include a `BUFx4_ASAP7_75t_L` driving the clock pin and the 5% early and late derates of
 the sign-off constraints. The Liberty views are written without a driving cell on any input, because
 the timing model would otherwise count the driver's delay into every arc, the clock tree path
 included. Their clock tree paths are therefore shorter than the arrivals beside them, and the
-parent's own clock driver comes on top. Without a driver the `clk` registers' arrivals span 247.5 to
-484.1 ps at SS, 192.3 to 372.1 ps at TT and 159.8 to 307.5 ps at FF, early and late derates included.
+parent's own clock driver comes on top. Without a driver the `clk` registers' arrivals span 222.6 to
+462.4 ps at SS, 174.4 to 358.3 ps at TT and 146.0 to 299.9 ps at FF, early and late derates included.
 
 Resets
 ------
@@ -123,18 +118,18 @@ Every flop of the block is on a chain except the four flops of the two reset syn
 =============== =========== ================================================
 Chains          Length      Contents
 =============== =========== ================================================
-0               604         78 `reg_clk` flops, lockup latch, 526 `clk` flops
-8               604         `clk` flops
-1 to 7, 9 to 15 605 each    `clk` flops
+0               610         78 `reg_clk` flops, lockup latch, 532 `clk` flops
+4, 8, 12        610 each    `clk` flops
+the other 12    611 each    `clk` flops
 =============== =========== ================================================
 
-The 9,678 scan flops are SDFH cells, whose only output is QN, so every flop inverts the bit
+The 9,772 scan flops are SDFH cells, whose only output is QN, so every flop inverts the bit
 that it shifts, and a chain of odd length returns its input inverted. The chain file names each flop in
 order, its clock, and the buffers that hold repair put on the chain.
 
 Both clocks are shifted at 100 MHz from one tester clock, in phase at the pins. In chain 0 the last
 `reg_clk` flop feeds `scan_lockup`, a DLLx1 latch on `reg_clk` that is open while `reg_clk` is low. The
-`clk` tree arrives about 336 ps after the `reg_clk` tree (mean arrivals of 412.4 and 76.2 ps at SS), so
+`clk` tree arrives about 314 ps after the `reg_clk` tree (mean arrivals of 390.3 and 76.8 ps at SS), so
 the latch holds the bit through the high phase and the first `clk` flop takes it at the next rising
 edge, half a period later. The shift SDC gives the scan ports 2.0 ns from the mean arrival of `clk`.
 
@@ -150,28 +145,28 @@ closure run's sign-off.
 Mode  Corner Block setup (ps)  Block hold (ps)   Port setup (ps)   Port hold (ps)    Sign-off setup,
                                                                                      hold (ps)
 ===== ====== ================= ================= ================= ================= =================
-func  SS     62.3              -3.5              62.3              13.1              62.3, -3.5
-func  TT     167.3             2.2               167.3             9.1               167.3, 2.2
-func  FF     217.6             0.6               217.6             6.7               217.6, 0.6
-shift SS     850.8             13.1              850.8             13.1              850.8, -3.5
-shift TT     862.8             9.1               862.8             9.1               862.8, 2.2
-shift FF     870.1             6.7               870.1             6.7               870.1, 0.6
+func  SS     36.2              7.3               36.2              24.7              36.2, 7.3
+func  TT     161.2             5.2               161.2             23.5              161.2, 5.2
+func  FF     227.6             4.1               227.6             17.1              227.6, 4.1
+shift SS     850.6             33.8              850.6             33.8              850.6, 7.3
+shift TT     862.6             22.0              862.6             27.2              862.6, 5.2
+shift FF     869.9             11.4              869.9             17.1              869.9, 4.1
 ===== ====== ================= ================= ================= ================= =================
 
-In `func` the worst port setup slack lies on the output `cur_tready` at SS, whose path starts at the
-last flop of the core reset synchronizer, and on the input `hist_tready` at TT and FF, which reaches the
-write-back's output data register. The worst port hold slack lies on `cur_tdata[13]` at every corner.
-In `shift` the worst setup at a port is the 889 ps bound on `rst_n`. Port by port, every output slack
-agrees with the sign-off run to within 0.002 ps in both modes. Every input slack that sign-off lists
-agrees to within 0.009 ps, save the hold slack of `treq_ready`, which is 1.4 to 2.1 ps lower in the
-views at every corner in both modes. Sign-off lists one path for each endpoint, and none of those it
-lists from `treq_ready` is that input's worst hold path. In the `shift` mode the block's worst hold
-differs from sign-off's because of the registers behind the clock gates, as described below.
+In `func` the worst port setup slack lies on the input `hist_tready` at every corner, which reaches the
+write-back's output registers. The worst port hold slack lies on `scan_in[5]` at SS, `scan_in[7]` at TT
+and `reg_wdata[17]` at FF (`scan_en` is held by case analysis and has no path). In `shift` the worst
+setup at a port is the 889 ps bound on `rst_n`, and the worst port hold lies on `cur_tvalid` at SS and
+TT and on `reg_wdata[17]` at FF. The views check compares the block's worst setup at SS and worst hold
+with the sign-off run (36.203 against 36.202 ps, and 4.067 ps in both); a port-by-port comparison
+with the paths that sign-off lists was made for `signoff_4` and not repeated for this run. In the
+`shift` mode the block's worst hold differs from sign-off's because of the registers behind the clock
+gates, as described below.
 
 Paths that start or end at an SRAM macro take a 10% derate, because the macros have typical views
 only, so every slack on such a path is an estimate. The worst setup figures in the table lie on port
-paths, and the worst `func` hold figures at every corner on scan steps between flops, none of them
-through a macro. The port paths run between a pin and a register. The IR drop above, with its 7.2 mW
+paths. The worst `func` hold lies at SS and TT on a scan step between flops and at FF on a path into
+the write data of tile macro 3, an estimate by the above. The port paths run between a pin and a register. The IR drop above, with its 7.2 mW
 per tile macro, and the power in the macros rest on the same typical views and are estimates too.
 
 What the views leave out
@@ -190,9 +185,9 @@ What the views leave out
 * OpenSTA leaves the registers behind the clock gates untimed in the `shift` mode, since an ICG with
   its test enable held at 1 passes no rising edge there. The shift figures above exclude them, and
   sign-off times them separately.
-* The open sign-off item is in the views as built: a hold miss of 3.5 ps at SS, in both modes, on the
-  QN to SI scan step into `registers.weight_curve[9]`. Port register skew, at most 38.4 ps at SS
-  against 44.45 ps, and slew, at most 318.8 ps at FF against 320 ps, pass (runs/signoff_4.rst).
+* The views carry no sign-off miss: the only open sign-off item of `signoff_6` is the mutant count,
+  which is about the bench, not the layout. Port register skew, at most 32.1 ps at SS against
+  44.45 ps, and slew, at most 278.6 ps at SS against 320 ps, pass (runs/signoff_6.rst).
 
 Building the hand-off views
 ---------------------------

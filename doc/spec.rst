@@ -430,3 +430,24 @@ times its Manhattan distance, worst 3.10 on a net of 56 loads. Minimum Steiner t
 loads at up to 2.33 times their distance (`signoff_3`), so the global route stage still gives every
 net from the select registers through any buffers a Prim-Dijkstra tree (alpha 0.8), which trades a
 little total length for short paths to each load.
+
+Guides over the tile macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile macros stand in two full-height pairs, 33.5 um wide, with obstructions on M1 to M4, so M6 is
+the only horizontal layer over them (M8 and M9 carry the grid). About 440 to 520 nets cross each pair,
+three to six in each 0.57 um row of the global router's grid, where a reserve of 0.25 left it about
+five tracks. A net that finds the rows near its pins full takes one further off: in `signoff_5`,
+`_27982_` of the alignment network crossed 16 um below its pins, 1.61 times its distance
+(`runs/route_5.rst`). M6 has no pins to reach and carries long runs, so the global route stage gives it
+a reserve of 0.10 and the other signal layers 0.25. After the repair rounds one full global route of
+the repaired netlist gives the guides for detailed routing, since after the rounds' incremental routes
+some nets had guides far longer than a full route gave them (`runs/route_5.rst`).
+
+In the global route of `signoff_6` more nets took the wider M6 (498 and 517 crossings over the two
+pairs), and the rows near the pins filled again: one network net of seven loads crossed 9 um below its
+driver and reached a load at 1.86 times its distance. The other miss of that run is a detailed-routing
+tree: on a select net of 50 loads, the router joined three loads 3 to 4 um from the driver through
+their neighbours, 8.25 um of path for 3.05 um. The flow does not steer the detailed router's tree. A
+wider crossing would need a second horizontal layer over the macros (M8, now the grid's) or fewer
+crossing nets, which is a floorplan change.

@@ -51,4 +51,8 @@ Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps)
 ``cts_6`` committed rule     2659d50 clock tree      19.6     0        10.0      n/a      n/a   n/a
 ``cts_6`` span rule          trial   clock tree      20.0     0        10.0      n/a      n/a   n/a
 ``route_5`` M6 at 0.10       trial   global route    n/a      n/a      n/a       0        n/a   n/a
+``signoff_6`` place          c8c1ce5 placement       42.5     0        8.4       n/a      n/a   7,495
+``signoff_6`` clock tree     c8c1ce5 clock tree      19.6     0        10.0      n/a      n/a   n/a
+``signoff_6`` global route   c8c1ce5 global route    28.5     0        9.5       0        n/a   n/a
+``signoff_6`` (extracted)    c8c1ce5 sign-off        36.2     0        4.1       0        0     8,568
 ============================ ======= =============== ======== ======== ========= ======== ===== ============

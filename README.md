@@ -7,10 +7,10 @@ their 3x3 neighbourhoods match, and returns a display pixel and an updated histo
 confidence, four pixels a cycle. History tiles come from the memory fabric into four 256x128 SRAMs,
 and two-line windows of current and warped history sit in four regfile macros.
 
-![Routed layout](runs/signoff_5_wires.png)
+![Routed layout](runs/signoff_6_wires.png)
 
-The picture shows the signal wires of the routed block of the latest closure build
-(`runs/signoff_5.rst`, 355.32 x 88.83 um): the four tile macros upright in two back-to-back pairs,
+The picture shows the signal wires of the routed block of the latest closure run
+(`runs/signoff_6.rst`, 355.32 x 88.83 um): the four tile macros upright in two back-to-back pairs,
 each macro's pins facing a band of logic, M6 (cyan) carrying their nets over the pairs, and the line
 macros in the east band.
 
@@ -19,64 +19,65 @@ macros in the east band.
 **Release 1.0 is not signed off.** Release 1.0 is tag `v1.0` (`runs/release_1.rst`, built by
 `runs/signoff_4.rst`); `signoff run --release` on that build failed on a hold miss and on mutants.
 
-The latest closure build (`runs/signoff_5.rst`) has the replicated alignment selects, a second
-port-register pass in the clock tree stage and an ECO stage that now routes its repairs. Sign-off of
-that build, recorded in `runs/signoff.csv`, gives SIGNOFF OPEN: 27 checks pass, among them slack
-(setup +34.5 ps and hold +3.4 ps), clocks (port register skew 42.7 ps against 44.45), electrical,
-routing, DRC, LVS, IR drop, power, equivalence, gate simulation and crossings. One item stays open,
-in `signoff/pending` with its figures:
+The latest closure run, `signoff_6` (`runs/signoff_6.rst`), is one uninterrupted `make signoff` from a
+fresh clone of commit c8c1ce5 with an empty `build/`: every stage from synthesis to the hand-off views,
+the ECO stage included, then the sign-off run with `--record` (its figures are `runs/signoff.csv`) and
+the project's own checks, in 2 h 36 min. Sign-off gives SIGNOFF OPEN: 27 checks pass, among them slack
+(setup +36.2 ps, hold +4.1 ps), clocks (port register skew 32.1 ps against 44.45, clock pin slew 33.7
+ps against 60), electrical, routing, DRC, LVS, IR drop, power, equivalence, gate simulation and
+crossings. One item stays open, in `signoff/pending` with its figures:
 
 - mutants: 23 of 30 caught against 26 (19 of 20 in control logic). The seven survivors leave every
   port unchanged, two of them proved by k-induction (`runs/mutants_2.rst`).
 
-That build came from two makes, not one. `make signoff` from a fresh clone of ea9b031 ran every stage
-and gave SIGNOFF FAIL on one register clock pin at 63.2 ps of slew at TT against 60; the ECO stage then
-gained the fix (a buffer for each register clock pin over 70 ps at SS), and `make signoff` on the same
-build at 81d5d1b reran only the ECO stage and what follows it. One uninterrupted `make signoff` from a
-fresh clone of the current commit has not yet been run. The RTL text of `rtl/sru_align.sv` changed
-after that build (2274b5e, same function, proved by Yosys equivalence), so the next closure run
-synthesizes anew.
+Of the project's own checks, all pass but one:
 
-Two of the project's own checks failed on that build:
+- alignment network: 2 of the 20 longest network nets have a load over 1.5 times its distance from
+  the driver, worst 2.71 (8.25 um of path for 3.05 um, where the detailed router joined a select
+  net's near loads through their neighbours) and 1.86 (a net that crosses the tile macros on an M6 row
+  9 um from its pins). Three attempts have been made: Prim-Dijkstra trees for the selects
+  (`signoff_4`: 5 of 20 over, worst 3.10), select registers per half pixel and pair (`signoff_5`: 3
+  of 20, worst 2.03), and a wider M6 reserve with guides from one full global route (`signoff_6`).
+  M6 is the only horizontal layer over the tile macros (`runs/route_5.rst`), and the flow does not
+  steer the detailed router's trees.
 
-- four-state run: Icarus Verilog could not elaborate a part select after a variable index in
-  `rtl/sru_align.sv`. The current RTL takes the pixel first, and the run passes on it.
-- alignment network: 3 of the 20 longest network nets have a load over 1.5 times its distance from
-  the driver, worst 2.03 (8.72 um of path for 4.30 um); 17 pass, against 15 with one select copy per
-  pixel in `signoff_4` (worst 3.10).
+The make therefore exits with an error, and issue-level closure (SIGNOFF PASS and every own check
+passing) is not reached.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 4 pixels per cycle | 4.0 | signoff `bench`, `signoff_5` |
-| Latency, input to output beat | 48 cycles | 46 | signoff `bench`, `signoff_5` |
-| Core clock, func, extracted | 889 ps, slack >= 0 | +34.5 ps at SS, +157.5 at TT, +214.6 at FF | `signoff_5` |
-| Hold, func and shift, extracted | >= 0 | +11.8 ps at SS, +7.6 at TT, +3.4 at FF | `signoff_5` |
-| Setup, shift (10 ns) | >= 0 | +857.7 ps | `signoff_5` |
-| Port register skew, every corner | 5% of the period (44.45 ps) | 42.7 ps at SS, 31.3 at TT, 24.9 at FF | `signoff_5` |
-| Clock pin slew at TT | 60 ps | 41.7 ps | `signoff_5` |
-| Slew, every pin | 320 ps (SDC) | 272.5 ps at SS, 252.5 at TT, 264.5 at FF | `signoff_5` |
-| Static IR drop, tile macros at 4 mW | 3% per rail | 2.23% (15.6 mV) | `signoff_5` |
-| Power at TT, workload | no limit set | 72.26 mW, 40.41 in macros, 9.65 in the clock | `signoff_5` |
-| DRC, routing | clean | 0 markers, 0 router markers, no open or short | `signoff_5` |
-| LVS | clean | passes (metal traced to cell pins; ASAP7 has no LVS deck) | `signoff_5` |
-| Global route overflow | 0 | 0 | `signoff_5` |
-| Die area | at most 31,564 um2 | 31,563 um2 (355.32 x 88.83 um) | `signoff_5` |
-| Utilization (cells, taps, macros over core) | 47% at freeze | 46.9% placed, 50.4% final | `signoff_5` |
-| SLVT share of cells | at most 32% | 3.8% | own floorplan check, `signoff_5` |
-| Scan chains | 16, balanced within 10 flops | 16 of 611 to 612 flops, reg_clk flops ahead of the lockup latch | own checks, `signoff_5` |
-| Floorplan, pins, layers, macro tracks | as specified | 42 of 42 floorplan checks pass | `signoff_5` |
-| Planned size | about 48,000 cells | 52,088 at synthesis, 48,522 logic cells routed, 61,471 placed cells with 8,348 hold buffers | `signoff_5` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30, 19 of 20 | `signoff_5` |
-| Line and branch coverage | 90% | 100% lines, 100% branches | `signoff_5` |
-| Equivalence, gate simulation, crossings, structure | pass | pass | `signoff_5` |
-| Scan shift through every chain | 16 chains shift | passes, 16 chains, 9,780 flops | own check, `signoff_5` |
-| Four-state run, control outputs after reset | no unknown | failed on the build's RTL text (Icarus cannot elaborate it); passes on the current RTL (2274b5e) | own check, `signoff_5` and a run on 2274b5e |
-| Alignment network, routed path to each load over its distance from the driver | at most 1.5 | fails: 3 of the 20 longest nets over, worst 2.03 | own check, `signoff_5` |
-| Alignment network, routed length over the pins' half perimeter (fan-out, for information) | not bounded | up to 1.59 | own check, `signoff_5` |
+| Throughput | 4 pixels per cycle | 4.0 | signoff `bench`, `signoff_6` |
+| Latency, input to output beat | 48 cycles | 46 | signoff `bench`, `signoff_6` |
+| Core clock, func, extracted | 889 ps, slack >= 0 | +36.2 ps at SS, +161.2 at TT, +227.6 at FF | `signoff_6` |
+| Hold, func and shift, extracted | >= 0 | +7.3 ps at SS, +5.2 at TT, +4.1 at FF | `signoff_6` |
+| Setup, shift (10 ns) | >= 0 | +850.6 ps | `signoff_6` |
+| Port register skew, every corner | 5% of the period (44.45 ps) | 32.1 ps at SS, 24.8 at TT, 21.6 at FF | `signoff_6` |
+| Clock pin slew at TT | 60 ps | 33.7 ps | `signoff_6` |
+| Slew, every pin | 320 ps (SDC) | 278.6 ps at SS, 253.0 at TT, 264.5 at FF | `signoff_6` |
+| Static IR drop, tile macros at 4 mW | 3% per rail | 2.40% (16.8 mV) on VSS, 1.76% on VDD | `signoff_6` |
+| Power at TT, workload | no limit set | 72.21 mW, 40.40 in macros, 9.57 in the clock | `signoff_6` |
+| DRC, routing | clean | 0 markers, 0 router markers, no open or short | `signoff_6` |
+| LVS | clean | passes (metal traced to cell pins; ASAP7 has no LVS deck) | `signoff_6` |
+| Global route overflow | 0 | 0 | `signoff_6` |
+| Die area | at most 31,564 um2 | 31,563 um2 (355.32 x 88.83 um) | `signoff_6` |
+| Utilization (cells, taps, macros over core) | 47% at freeze | 46.8% placed, 50.4% final | `signoff_6` |
+| SLVT share of cells | at most 32% | 3.9% | own floorplan check, `signoff_6` |
+| Scan chains | 16, balanced within 10 flops | 16 of 610 to 611 flops, reg_clk flops ahead of the lockup latch | own checks, `signoff_6` |
+| Floorplan, pins, layers, macro tracks | as specified | 42 of 42 floorplan checks pass | `signoff_6` |
+| Planned size | about 48,000 cells | 51,729 at synthesis, 48,218 logic cells routed, 61,641 placed cells with 8,796 hold buffers | `signoff_6` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30, 19 of 20 | `signoff_6` |
+| Line and branch coverage | 90% | 100% lines, 100% branches | `signoff_6` |
+| Equivalence, gate simulation, crossings, structure | pass | pass | `signoff_6` |
+| Scan shift through every chain | 16 chains shift | passes, 16 chains, 9,772 scan flops | own check, `signoff_6` |
+| Four-state run, control outputs after reset | no unknown | passes | own check, `signoff_6` |
+| Alignment network, routed path to each load over its distance from the driver | at most 1.5 | fails: 2 of the 20 longest nets over, worst 2.71 | own check, `signoff_6` |
+| Alignment network, routed length over the pins' half perimeter (fan-out, for information) | not bounded | up to 1.52 | own check, `signoff_6` |
+| Hand-off views read back | pass | passes | own check, `signoff_6` |
 
 The first routed run (`runs/signoff_2.rst`) missed setup by 44.3 ps, shift hold on 707 endpoints and
 the drop at 3.12%; the second (`runs/signoff_3.rst`) closed those; `signoff_4` closed port skew, slew
-and setup margin and left one hold miss, which the ECO stage of `signoff_5` closes. Figures name the run that made
+and setup margin and left one hold miss, which the ECO stage of `signoff_5` closed; `signoff_6` is the
+first fresh-clone make whose sign-off has only the mutants open. Figures name the run that made
 them. SRAM views are typical only, with a 10% derate, so slack on paths through the macros is an
 estimate.
 
