@@ -176,6 +176,42 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: $added cells added, $resized resized, $changed nets to route again"
+
+# ALIGNMENT NETWORK
+# The detailed route of the whole block joins the near loads of a many-load net one after another: in
+# signoff_6 the select net net3178 reached a load 3.05 um from its driver over 8.25 um of wire, 2.71
+# times its distance against the bound of 1.5. Routed again alone on the finished block, along the same
+# guides, it reached every load within 1.31 times its distance (runs/eco_4.rst). So the project's
+# alignment-network report is run on the detailed route's database, and each of its 20 longest nets
+# with a load over the bound loses its wires here and routes again with the ECO's nets. A net whose
+# guides themselves detour keeps them, so its route changes little.
+set align_list $reports/10_eco_align_nets.txt
+file delete $align_list
+set align_status [catch {exec env ALIGN_DATABASE=$build/10_detail_route.odb ALIGN_LIMIT=1.5 ALIGN_LIST=$align_list \
+  openroad -exit -no_init -threads 4 scripts/align_nets.tcl >& $reports/10_eco_align_nets.log} message]
+if {![file exists $align_list]} {
+  error "the alignment-network report wrote no list (status $align_status: $message), see\
+    $reports/10_eco_align_nets.log"
+}
+set source [open $align_list]
+set names [split [string trim [read $source]] "\n"]
+close $source
+if {[lindex $names end] ne "end"} {
+  error "$align_list does not end with its closing line"
+}
+set rerouted 0
+foreach name [lrange $names 0 end-1] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    puts "ECO: alignment net $name is gone after the repair"
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "ECO: [expr {[llength $names] - 1}] alignment-network nets over 1.5, $rerouted of them to route again"
 global_route -end_incremental
 global_connect
 check_supplies

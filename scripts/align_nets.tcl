@@ -504,6 +504,18 @@ if {$guided} {
   puts [format "global-route guides over hpwl, %d longest: worst %.2f (%s)" $reported $estimate $estimate_net]
 }
 
+# LIST FOR THE ECO STAGE
+# With ALIGN_LIST set, the names of the nets over the bound are written to that file, one a line, and
+# a last line "end" once the measurement is complete. The ECO stage reads it to route those nets again.
+if {[info exists ::env(ALIGN_LIST)]} {
+  set list [open $::env(ALIGN_LIST) w]
+  foreach name $over {
+    puts $list $name
+  }
+  puts $list "end"
+  close $list
+}
+
 set problems {}
 if {$routed < $total} {
   lappend problems "[expr {$total - $routed}] of $total network nets have no routing"
