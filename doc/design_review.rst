@@ -221,9 +221,11 @@ Findings
        of the 20 still exceeded 1.5 (`signoff_5`, worst 2.03), on rows of M6 over the tile macros that
        the crossings fill and on detailed-routing trees; M6 then got a reserve of 0.10 and detailed
        routing the guides of one full global route, and 2 of the 20 still exceed it (`signoff_6`,
-       worst 2.71 on a 3.05 um connection). Open after these three attempts
+       worst 2.71 on a 3.05 um connection). The ECO stage now routes the nets over the bound again;
+       on `signoff_6`'s build that left 1 of 20 (1.87, a net whose guides cross the tile macros on a
+       far M6 row). Open
      - `make align-nets`, `make align-nets-test`, `runs/route_5.rst`, `runs/signoff_5.rst`,
-       `runs/signoff_6.rst`
+       `runs/signoff_6.rst`, `runs/eco_4.rst`
    * - A9
      - The floorplan stage recomputed the outline from the synthesized area on every run, while the
        outline is fixed at freeze

@@ -405,6 +405,13 @@ find, stood through every iteration and led to DRT-1231 on an untouched pin (`ru
 clock wires keep the spacing they were routed with; only a clock net that the ECO reroutes would take
 the default rule.
 
+The ECO stage also runs the project's alignment-network report on the detailed route's database, and
+each of the network's 20 longest nets with a load over 1.5 times its distance loses its wires and
+routes again with the ECO's own nets, along its guides. Routed on the finished block, a many-load net
+takes a tree of its own instead of the chain that the block's first route left: in `signoff_6`'s build
+the select net `net3178` went from 2.71 to 1.31 (`runs/eco_4.rst`). A net whose guides themselves
+detour, such as `net3090` over the tile macros (1.87), keeps its detour.
+
 Hold buffers
 ~~~~~~~~~~~~
 
@@ -448,6 +455,6 @@ In the global route of `signoff_6` more nets took the wider M6 (498 and 517 cros
 pairs), and the rows near the pins filled again: one network net of seven loads crossed 9 um below its
 driver and reached a load at 1.86 times its distance. The other miss of that run is a detailed-routing
 tree: on a select net of 50 loads, the router joined three loads 3 to 4 um from the driver through
-their neighbours, 8.25 um of path for 3.05 um. The flow does not steer the detailed router's tree. A
-wider crossing would need a second horizontal layer over the macros (M8, now the grid's) or fewer
-crossing nets, which is a floorplan change.
+their neighbours, 8.25 um of path for 3.05 um; the ECO stage now routes such nets again (Margins
+before routing, `runs/eco_4.rst`). A wider crossing would need a second horizontal layer over the
+macros (M8, now the grid's) or fewer crossing nets, which is a floorplan change.

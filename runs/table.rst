@@ -55,4 +55,5 @@ Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps)
 ``signoff_6`` clock tree     c8c1ce5 clock tree      19.6     0        10.0      n/a      n/a   n/a
 ``signoff_6`` global route   c8c1ce5 global route    28.5     0        9.5       0        n/a   n/a
 ``signoff_6`` (extracted)    c8c1ce5 sign-off        36.2     0        4.1       0        0     8,568
+``eco_4`` on ``signoff_6``   fc3ffd5 sign-off        34.7     0        4.1       0        0     8,568
 ============================ ======= =============== ======== ======== ========= ======== ===== ============

@@ -38,8 +38,11 @@ Of the project's own checks, all pass but one:
   9 um from its pins). Three attempts have been made: Prim-Dijkstra trees for the selects
   (`signoff_4`: 5 of 20 over, worst 3.10), select registers per half pixel and pair (`signoff_5`: 3
   of 20, worst 2.03), and a wider M6 reserve with guides from one full global route (`signoff_6`).
-  M6 is the only horizontal layer over the tile macros (`runs/route_5.rst`), and the flow does not
-  steer the detailed router's trees.
+  M6 is the only horizontal layer over the tile macros (`runs/route_5.rst`). Since that run, the ECO
+  stage routes the nets over the bound again (fc3ffd5, `runs/eco_4.rst`): rerun from the ECO stage on
+  `signoff_6`'s build, it took the select net from 2.71 to 1.31 and left 1 of 20 over (1.87, a net
+  whose global-route guides cross the tile macros on a far M6 row), with sign-off again OPEN on
+  mutants alone (setup +34.7 ps). That is a restart on the same build, not a fresh-clone run.
 
 The make therefore exits with an error, and issue-level closure (SIGNOFF PASS and every own check
 passing) is not reached.
