@@ -44,8 +44,8 @@ Of the project's own checks, all pass but one:
   whose global-route guides cross the tile macros on a far M6 row), with sign-off again OPEN on
   mutants alone (setup +34.7 ps). That is a restart on the same build, not a fresh-clone run.
 
-The make therefore exits with an error, and issue-level closure (SIGNOFF PASS and every own check
-passing) is not reached.
+The make of `signoff_6` therefore exited 2, and closure (SIGNOFF PASS with every own check passing)
+is not reached.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
