@@ -183,8 +183,7 @@ puts "ECO: $added cells added, $resized resized, $changed nets to route again"
 # times its distance against the bound of 1.5. Routed again alone on the finished block, along the same
 # guides, it reached every load within 1.31 times its distance (runs/eco_4.rst). So the project's
 # alignment-network report is run on the detailed route's database, and each of its 20 longest nets
-# with a load over the bound loses its wires here and routes again with the ECO's nets. A net whose
-# guides themselves detour keeps them, so its route changes little.
+# with a load over the bound loses its wires here and routes again with the ECO's nets.
 set align_list $reports/10_eco_align_nets.txt
 file delete $align_list
 set align_status [catch {exec env ALIGN_DATABASE=$build/10_detail_route.odb ALIGN_LIMIT=1.5 ALIGN_LIST=$align_list \
@@ -194,13 +193,28 @@ if {![file exists $align_list]} {
     $reports/10_eco_align_nets.log"
 }
 set source [open $align_list]
-set names [split [string trim [read $source]] "\n"]
+set lines [split [string trim [read $source]] "\n"]
 close $source
-if {[lindex $names end] ne "end"} {
+if {[lindex $lines end] ne "end"} {
   error "$align_list does not end with its closing line"
 }
+# Each line names a connection over the bound: its net, driver pin and load pin. Names are split at
+# spaces and not read as Tcl lists, since they hold backslashes.
+set names {}
+set connections {}
+foreach line [lrange $lines 0 end-1] {
+  set fields [lsearch -all -inline -not -exact [split $line " "] ""]
+  if {[llength $fields] != 3} {
+    error "$align_list: unreadable line '$line'"
+  }
+  lassign $fields name driver load
+  if {$name ni $names} {
+    lappend names $name
+  }
+  dict lappend connections $name [list $driver $load]
+}
 set rerouted 0
-foreach name [lrange $names 0 end-1] {
+foreach name $names {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     puts "ECO: alignment net $name is gone after the repair"
@@ -211,8 +225,124 @@ foreach name [lrange $names 0 end-1] {
     incr rerouted
   }
 }
-puts "ECO: [expr {[llength $names] - 1}] alignment-network nets over 1.5, $rerouted of them to route again"
+puts "ECO: [llength $names] alignment-network nets over 1.5, $rerouted of them to route again"
 global_route -end_incremental
+
+# A connection across the tile macros follows its guides again: net3090 of signoff_6 crossed tile
+# macros 0 and 1 on an M6 row 9 um below its driver and reached a load 49.1 um away over 91.7 um of
+# wire, routed alone or not (runs/eco_4.rst). The global router counted the M6 rows over the macros as
+# full, while on that route's finished database 7 to 9 M6 tracks in every micrometre of height between
+# y 14 and 38 ran free over the whole span of the net, x 91 to 137 (runs/eco_5.rst). So a listed net
+# with a connection over the bound across a tile macro keeps only its M1 guides at the pins, and gets
+# guides on M2 to M6 over the box of its pins, in whole global-route cells: the detailed router takes
+# the shortest free tracks within that box. A listed net whose connections over the bound stay beside
+# the macros keeps its guides: given a box, the select net net3178 of the same run joined its near
+# loads one after another again (2.73), and along its own guides it met the bound (1.31).
+set tile_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match "history.tile_buffer.bank*" [$inst getName]]} {
+    set macro_box [$inst getBBox]
+    lappend tile_spans [list [$macro_box xMin] [$macro_box xMax]]
+  }
+}
+if {[llength $tile_spans] != 4} {
+  error "ECO: [llength $tile_spans] tile macros found, not 4"
+}
+proc pin_x {block pin} {
+  set cut [string last "/" $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+  if {$cut < 1 || $inst eq "NULL"} {
+    error "ECO: alignment pin $pin is not in the database"
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+  if {$iterm eq "NULL"} {
+    error "ECO: alignment pin $pin is not in the database"
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    error "ECO: alignment pin $pin has no shapes"
+  }
+  return $x
+}
+set gcell_grid [$block getGCellGrid]
+set gcell_xs [$gcell_grid getGridX]
+set gcell_ys [$gcell_grid getGridY]
+set die [$block getDieArea]
+proc gcell_floor {edges value} {
+  set result [lindex $edges 0]
+  foreach edge $edges {
+    if {$edge > $value} break
+    set result $edge
+  }
+  return $result
+}
+proc gcell_ceiling {edges value limit} {
+  foreach edge $edges {
+    if {$edge >= $value} {
+      return $edge
+    }
+  }
+  return $limit
+}
+set tech [ord::get_db_tech]
+set guided 0
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set across 0
+  foreach connection [dict get $connections $name] {
+    lassign $connection driver load
+    set x0 [pin_x $block $driver]
+    set x1 [pin_x $block $load]
+    foreach span $tile_spans {
+      lassign $span left right
+      if {$left < max($x0, $x1) && $right > min($x0, $x1)} {
+        set across 1
+      }
+    }
+  }
+  if {!$across} {
+    puts "ECO: alignment net $name keeps its guides (no connection over the bound across a tile macro)"
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "ECO: alignment net $name has a pin without shapes"
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2 || [llength [$net getBTerms]]} {
+    error "ECO: alignment net $name has [llength $xs] cell pins and [llength [$net getBTerms]] ports"
+  }
+  set box [odb::new_Rect \
+    [gcell_floor $gcell_xs [tcl::mathfunc::min {*}$xs]] \
+    [gcell_floor $gcell_ys [tcl::mathfunc::min {*}$ys]] \
+    [gcell_ceiling $gcell_xs [expr {[tcl::mathfunc::max {*}$xs] + 1}] [$die xMax]] \
+    [gcell_ceiling $gcell_ys [expr {[tcl::mathfunc::max {*}$ys] + 1}] [$die yMax]]]
+  set kept 0
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] eq "M1"} {
+      incr kept
+      continue
+    }
+    odb::dbGuide_destroy $guide
+  }
+  if {!$kept} {
+    error "ECO: alignment net $name has no M1 guides at its pins"
+  }
+  foreach {layer up} {M2 M3 M3 M4 M4 M5 M5 M6 M6 M6} {
+    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $up] $box 0
+  }
+  puts [format "ECO: alignment net %s crosses a tile macro, guided over its pin box (%.2f %.2f) - (%.2f %.2f) on M2 to M6" \
+    $name [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  incr guided
+}
+puts "ECO: $guided alignment-network nets with guides over their pin boxes"
 global_connect
 check_supplies
 

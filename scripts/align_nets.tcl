@@ -505,12 +505,14 @@ if {$guided} {
 }
 
 # LIST FOR THE ECO STAGE
-# With ALIGN_LIST set, the names of the nets over the bound are written to that file, one a line, and
-# a last line "end" once the measurement is complete. The ECO stage reads it to route those nets again.
+# With ALIGN_LIST set, each connection over the bound among the reported nets is written to that file,
+# one a line as its net, driver pin and load pin, and a last line "end" once the measurement is
+# complete. The ECO stage reads it to route those nets again.
 if {[info exists ::env(ALIGN_LIST)]} {
   set list [open $::env(ALIGN_LIST) w]
-  foreach name $over {
-    puts $list $name
+  foreach connection $flagged {
+    lassign $connection name driver load
+    puts $list "$name $driver $load"
   }
   puts $list "end"
   close $list
