@@ -231,13 +231,14 @@ global_route -end_incremental
 # A connection across the tile macros follows its guides again: net3090 of signoff_6 crossed tile
 # macros 0 and 1 on an M6 row 9 um below its driver and reached a load 49.1 um away over 91.7 um of
 # wire, routed alone or not (runs/eco_4.rst). The global router counted the M6 rows over the macros as
-# full, while on that route's finished database 7 to 9 M6 tracks in every micrometre of height between
-# y 14 and 38 ran free over the whole span of the net, x 91 to 137 (runs/eco_5.rst). So a listed net
-# with a connection over the bound across a tile macro keeps only its M1 guides at the pins, and gets
-# guides on M2 to M6 over the box of its pins, in whole global-route cells: the detailed router takes
-# the shortest free tracks within that box. A listed net whose connections over the bound stay beside
-# the macros keeps its guides: given a box, the select net net3178 of the same run joined its near
-# loads one after another again (2.73), and along its own guides it met the bound (1.31).
+# full, while on the finished database of eco_4 169 of the 328 M6 tracks clear of the straps between
+# y 14 and 38, 4 to 10 in every micrometre of height, ran free over the net's whole span from x 91 to
+# 137. So a listed net with a connection over the bound across a tile macro keeps only its M1 guides at
+# the pins, and gets guides on M2 to M6 over the box of its pins, in whole global-route cells: the
+# detailed router takes the shortest free tracks within that box. A listed net whose connections over
+# the bound stay beside the macros keeps its guides: given such a box, the select net net3178 joined its
+# near loads one after another again (2.73), while along its own guides it met the bound (1.31,
+# eco_4). Both trials are in runs/eco_5.rst.
 set tile_spans {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [string match "history.tile_buffer.bank*" [$inst getName]]} {
