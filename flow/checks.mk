@@ -22,7 +22,8 @@ align-nets:
 
 # ALIGNMENT CHECK CASES
 # One small routed net is written four ways. The straight route must pass, while the detour, the open load,
-# the unrouted net and a missing database must each fail with their own message.
+# the unrouted net and a missing database must each fail with their own message. The detour's list for the
+# ECO stage (ALIGN_LIST) must name its connection over the bound and end with its closing line.
 ALIGN_CASES ?= build/checks/align_detour
 ALIGN_RUN = ALIGN_LIMIT=1.5 openroad -exit -no_init -threads 4 scripts/align_nets.tcl
 
@@ -40,6 +41,10 @@ align-nets-test:
 	sed -n '/^\(net \|FAIL\)/,$$p' $(ALIGN_CASES)/straight.log
 	grep -q '^PASS align-nets' $(ALIGN_CASES)/straight.log
 	$(call align_fails,detour,have a load whose routed path exceeds 1.5 times)
+	! ALIGN_DATABASE=$(ALIGN_CASES)/detour.odb ALIGN_LIST=$(ALIGN_CASES)/detour.list $(ALIGN_RUN) > /dev/null 2>&1
+	cat $(ALIGN_CASES)/detour.list
+	grep -q '^offset history\.align\.slice0\.offset_reg/QN [^ ]*/D$$' $(ALIGN_CASES)/detour.list
+	test "$$(tail -n 1 $(ALIGN_CASES)/detour.list)" = end
 	$(call align_fails,open,could not be walked)
 	$(call align_fails,unrouted,have no routing)
 	$(call align_fails,missing,missing database)
