@@ -410,7 +410,14 @@ each of the network's 20 longest nets with a load over 1.5 times its distance lo
 routes again with the ECO's own nets, along its guides. Routed on the finished block, a many-load net
 takes a tree of its own instead of the chain that the block's first route left: in `signoff_6`'s build
 the select net `net3178` went from 2.71 to 1.31 (`runs/eco_4.rst`). A net whose guides themselves
-detour, such as `net3090` over the tile macros (1.87), keeps its detour.
+detour follows them again, such as `net3090`, which crossed the tile macros on an M6 row 9 um below
+its driver (1.87). So a listed net with a connection over the bound across a tile macro keeps only
+its M1 guides at the pins and gets guides on M2 to M6 over the box of its pins, in whole global-route
+cells, and the router takes the free M6 tracks beside its pins: on the routed database of `eco_4`,
+169 of the 328 M6 tracks clear of the straps between y 14 and 38 ran free over that net's whole span.
+With the box, `net3090` went from 1.87 to 1.47. A net whose connections over the bound stay beside
+the macros keeps its guides, since given the box the select net fell back to its chain (2.73); with
+both rules the report passed on that build, worst 1.50 (`runs/eco_5.rst`).
 
 Hold buffers
 ~~~~~~~~~~~~
@@ -455,6 +462,7 @@ In the global route of `signoff_6` more nets took the wider M6 (498 and 517 cros
 pairs), and the rows near the pins filled again: one network net of seven loads crossed 9 um below its
 driver and reached a load at 1.86 times its distance. The other miss of that run is a detailed-routing
 tree: on a select net of 50 loads, the router joined three loads 3 to 4 um from the driver through
-their neighbours, 8.25 um of path for 3.05 um; the ECO stage now routes such nets again (Margins
-before routing, `runs/eco_4.rst`). A wider crossing would need a second horizontal layer over the
-macros (M8, now the grid's) or fewer crossing nets, which is a floorplan change.
+their neighbours, 8.25 um of path for 3.05 um. The ECO stage routes both kinds again, the crossing
+net over guides on its pin box (Margins before routing, `runs/eco_4.rst`, `runs/eco_5.rst`). The
+global router's view of the crossing stays as it is: fewer crossing nets would take a floorplan
+change, and a second horizontal layer over the macros would take M8, now the grid's.
