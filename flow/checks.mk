@@ -49,4 +49,14 @@ align-nets-test:
 	$(call align_fails,unrouted,have no routing)
 	$(call align_fails,missing,missing database)
 
-.PHONY: scan-shift four-state align-nets align-nets-test
+# PICTURE OF THE ROUTED WIRES
+# The layout viewer runs without a display (offscreen).
+WIRES_DATABASE ?= $(BUILD)/11_final.odb
+WIRES_PICTURE ?= build/checks/wires.png
+
+wires-picture:
+	mkdir -p $(dir $(WIRES_PICTURE)) /tmp/runtime-$$(id -u)
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) WIRES_DATABASE=$(WIRES_DATABASE) \
+	  WIRES_PICTURE=$(WIRES_PICTURE) openroad -exit -no_init -threads 2 scripts/wires_picture.tcl
+
+.PHONY: scan-shift four-state align-nets align-nets-test wires-picture
