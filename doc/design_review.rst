@@ -223,9 +223,10 @@ Findings
        routing the guides of one full global route, and 2 of the 20 still exceed it (`signoff_6`,
        worst 2.71 on a 3.05 um connection). The ECO stage now routes the nets over the bound again;
        on `signoff_6`'s build that left 1 of 20 (1.87, a net whose guides cross the tile macros on a
-       far M6 row). Open
+       far M6 row), and such a net now gets guides over its pin box. In the fresh-clone run
+       `signoff_7` none of the 20 exceeds 1.5 (worst 1.50). Closed
      - `make align-nets`, `make align-nets-test`, `runs/route_5.rst`, `runs/signoff_5.rst`,
-       `runs/signoff_6.rst`, `runs/eco_4.rst`
+       `runs/signoff_6.rst`, `runs/eco_4.rst`, `runs/eco_5.rst`, `runs/signoff_7.rst`
    * - A9
      - The floorplan stage recomputed the outline from the synthesized area on every run, while the
        outline is fixed at freeze

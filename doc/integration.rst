@@ -7,8 +7,8 @@ motion estimator to the west. Signal pins lie on the west edge on M4 and on the 
 on M5. The supplies are M9 straps. The ports, registers and ordering rules are in `interface.rst`, and
 the function in `spec.rst`.
 
-Unless stated otherwise, every figure here was measured on the closure run `signoff_6`
-(runs/signoff_6.rst, commit c8c1ce5), from its routed database, through the hand-off views described
+Unless stated otherwise, every figure here was measured on the closure run `signoff_7`
+(runs/signoff_7.rst, commit 3353bc4), from its routed database, through the hand-off views described
 at the end.
 
 Pins
@@ -73,9 +73,9 @@ of its corner, since the tree is the same and every register is clocked in both 
 Clock       Corner  Mean register arrival    Reference register,      Liberty clock tree path,
                     (ps)                     early and late (ps)      min and max, rise (ps)
 =========== ======= ======================== ======================== =========================
-`clk`       SS      390.3                    363.3, 417.4             234.4, 440.4
-`clk`       TT      294.7                    274.8, 314.7             183.6, 341.3
-`clk`       FF      240.8                    225.7, 256.0             153.7, 285.7
+`clk`       SS      390.3                    361.8, 418.8             234.4, 440.4
+`clk`       TT      294.7                    275.9, 313.6             183.6, 341.3
+`clk`       FF      240.8                    224.8, 256.8             153.7, 285.7
 `reg_clk`   SS      76.8                     70.6, 83.0               60.8, 70.5
 `reg_clk`   TT      57.5                     53.1, 62.1               46.6, 54.2
 `reg_clk`   FF      46.6                     43.0, 50.0               38.5, 45.0
@@ -145,20 +145,20 @@ closure run's sign-off.
 Mode  Corner Block setup (ps)  Block hold (ps)   Port setup (ps)   Port hold (ps)    Sign-off setup,
                                                                                      hold (ps)
 ===== ====== ================= ================= ================= ================= =================
-func  SS     36.2              7.3               36.2              24.7              36.2, 7.3
-func  TT     161.2             5.2               161.2             23.5              161.2, 5.2
-func  FF     227.6             4.1               227.6             17.1              227.6, 4.1
-shift SS     850.6             33.8              850.6             33.8              850.6, 7.3
-shift TT     862.6             22.0              862.6             27.2              862.6, 5.2
+func  SS     34.7              7.3               34.7              23.2              34.7, 7.3
+func  TT     162.3             5.2               162.3             24.6              162.3, 5.2
+func  FF     226.7             4.1               226.7             17.1              226.7, 4.1
+shift SS     850.6             32.3              850.6             32.3              850.6, 7.3
+shift TT     862.6             22.0              862.6             27.9              862.6, 5.2
 shift FF     869.9             11.4              869.9             17.1              869.9, 4.1
 ===== ====== ================= ================= ================= ================= =================
 
 In `func` the worst port setup slack lies on the input `hist_tready` at every corner, which reaches the
-write-back's output registers. The worst port hold slack lies on `scan_in[5]` at SS, `scan_in[7]` at TT
-and `reg_wdata[17]` at FF (`scan_en` is held by case analysis and has no path). In `shift` the worst
-setup at a port is the 889 ps bound on `rst_n`, and the worst port hold lies on `cur_tvalid` at SS and
-TT and on `reg_wdata[17]` at FF. The views check compares the block's worst setup at SS and worst hold
-with the sign-off run (36.203 against 36.202 ps, and 4.067 ps in both); a port-by-port comparison
+write-back's output registers. The worst port hold slack lies on `scan_in[5]` at SS and `scan_in[7]` at
+TT and FF (`scan_en` is held by case analysis and has no path). In `shift` the worst setup at a port
+is the 889 ps bound on `rst_n`, and the worst port hold lies on `cur_tvalid` at SS and on
+`reg_wdata[17]` at TT and FF. The views check compares the block's worst setup at SS and worst hold
+with the sign-off run (34.721 ps in both, and 4.067 ps in both); a port-by-port comparison
 with the paths that sign-off lists was made for `signoff_4` and not repeated for this run. In the
 `shift` mode the block's worst hold differs from sign-off's because of the registers behind the clock
 gates, as described below.
@@ -185,9 +185,9 @@ What the views leave out
 * OpenSTA leaves the registers behind the clock gates untimed in the `shift` mode, since an ICG with
   its test enable held at 1 passes no rising edge there. The shift figures above exclude them, and
   sign-off times them separately.
-* The views carry no sign-off miss: the only open sign-off item of `signoff_6` is the mutant count,
+* The views carry no sign-off miss: the only open sign-off item of `signoff_7` is the mutant count,
   which is about the bench, not the layout. Port register skew, at most 32.1 ps at SS against
-  44.45 ps, and slew, at most 278.6 ps at SS against 320 ps, pass (runs/signoff_6.rst).
+  44.45 ps, and slew, at most 278.6 ps at SS against 320 ps, pass (runs/signoff_7.rst).
 
 Building the hand-off views
 ---------------------------

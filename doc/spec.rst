@@ -417,7 +417,8 @@ cells, and the router takes the free M6 tracks beside its pins: on the routed da
 169 of the 328 M6 tracks clear of the straps between y 14 and 38 ran free over that net's whole span.
 With the box, `net3090` went from 1.87 to 1.47. A net whose connections over the bound stay beside
 the macros keeps its guides, since given the box the select net fell back to its chain (2.73); with
-both rules the report passed on that build, worst 1.50 (`runs/eco_5.rst`).
+both rules the report passed on that build, worst 1.50 (`runs/eco_5.rst`), and so it did in the
+fresh-clone run `signoff_7`, whose ECO stage wrote the same database.
 
 Hold buffers
 ~~~~~~~~~~~~

@@ -85,4 +85,6 @@ ECO route markers by iteration   41, 5, 4, 0      102, 41, 4, 0    77, 22, 4, 0
 Wire (um)                        417,984          417,967          417,966
 ================================ ================ ================ ================
 
-The result from a fresh clone is ``signoff_7``.
+Trial 2 went on through the finish stage, the views, sign-off and the own checks: SIGNOFF OPEN with
+the mutants alone open (setup +34.7 ps at SS, hold +4.1 ps at FF), every own check passing, and the
+make exited 0. The result from a fresh clone is ``signoff_7``.

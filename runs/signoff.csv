@@ -9,8 +9,8 @@ sru,exceptions,11
 sru,hold_slack_ns,0.004067
 sru,max_delays_ns,5.889
 sru,period_ns,0.889
-sru,power_mw,72.2148
-sru,setup_slack_ns,0.036202
+sru,power_mw,72.2144
+sru,setup_slack_ns,0.034721
 sru,synth_cells,51729
 sru,timed_endpoints,41188
-sru,wire_length_um,417984
+sru,wire_length_um,417967

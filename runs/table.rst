@@ -7,7 +7,9 @@ routes for ``route_3`` and from extracted wires for ``signoff_2`` (whose hold fi
 func hold is +0.38 ps) and ``signoff_3`` (hold at FF), and rests on typical-only SRAM views. Overflow
 and DRC counts come with routing. Rows marked ``trial`` ran the scripts that commit f31d64d then
 took in; the ``signoff_4`` rows are the stages of the closure run, with hold at FF from global route
-on and the ECO row's slack from extraction before its edits.
+on and the ECO row's slack from extraction before its edits. ``eco_5`` trial 1 ran a version of the
+ECO stage that was never committed, and its slack comes from the stage's own extraction; trial 2 ran
+the ECO stage of f7aca0c on a copy of ``signoff_6``'s build, and ``signoff_7`` is a fresh clone.
 
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
 Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps) Overflow DRC   Cells (um2)
@@ -56,4 +58,7 @@ Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps)
 ``signoff_6`` global route   c8c1ce5 global route    28.5     0        9.5       0        n/a   n/a
 ``signoff_6`` (extracted)    c8c1ce5 sign-off        36.2     0        4.1       0        0     8,568
 ``eco_4`` on ``signoff_6``   fc3ffd5 sign-off        34.7     0        4.1       0        0     8,568
+``eco_5`` trial 1            none    ECO             41.8     0        4.1       n/a      0     n/a
+``eco_5`` trial 2            f7aca0c sign-off        34.7     0        4.1       0        0     8,568
+``signoff_7`` (extracted)    3353bc4 sign-off        34.7     0        4.1       0        0     8,568
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
