@@ -10,7 +10,9 @@ again (fc3ffd5, ``runs/eco_4.rst``), and a net with a connection over the bound 
 gets guides over its pin box (f7aca0c and 3353bc4, ``runs/eco_5.rst``). Every stage before the ECO
 stage gave the same result as in ``signoff_6``: the global route stage's database is byte for byte
 the same file (MD5 fa2cefd65620...), and the detailed route's markers by iteration are the same. The
-ECO stage's database is byte for byte that of trial 2 in ``runs/eco_5.rst``.
+ECO stage's database is byte for byte that of trial 2 in ``runs/eco_5.rst``. The commits after
+3353bc4 change documents and records, the alignment check cases and the picture script
+(``make wires-picture``), and no input of any stage.
 
 =================== ======== ==================================================================
 Stage               Minutes  Result
