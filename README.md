@@ -27,8 +27,13 @@ pass, among them slack (setup +34.7 ps, hold +4.1 ps), clocks (port register ske
 44.45, clock pin slew 33.7 ps against 60), electrical, routing, DRC, LVS, IR drop, power, equivalence,
 gate simulation and crossings. One item stays open, in `signoff/pending` with its figures:
 
-- mutants: 23 of 30 caught against 26 (19 of 20 in control logic). The seven survivors leave every
-  port unchanged, two of them proved by k-induction (`runs/mutants_2.rst`).
+- mutants: 23 of 30 caught against 26 (19 of 20 in control logic), the best figure after three
+  approaches (`runs/mutants_2.rst`): every bench test type with seeds 1 to 12 on each survivor (768
+  runs, none caught), a bench check of STATUS.IDLE on every read (it caught mutant 20 and an RTL
+  miss), and k-induction proofs. What limits it: the seven survivors leave every port unchanged (a
+  fill-verdict term, a pending-entry term, two reset terms of enables, two register-file write clock
+  gates held open and a falling-edge clock on a FIFO entry), two of them proved so by k-induction
+  (`make mutant-proofs`), and the bench sees only the ports.
 
 Every one of the project's own checks passes, the alignment network among them: in its 20 longest
 nets no load's routed path exceeds 1.5 times its distance from the driver (worst 1.50, a connection of
