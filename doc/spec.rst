@@ -431,7 +431,11 @@ next flop's SI with no logic between. At FF the SDFHx1 gives about 27 ps from cl
 about -4 ps of hold on SI, against 8 ps of hold uncertainty and 5% derates on the clock paths below
 the two flops' common buffer, so a step between leaves of different branches needs 10 to 40 ps more.
 The other chains were not traced to their paths' registers. Reordering chains across leaves by arrival, a delay cell in place of buffer chains, and
-useful skew on the short paths would cut their number; that is later work.
+useful skew on the short paths would cut their number; that is later work. The flow's don't-use list
+also bars the kit's hold buffers (`HB1xp67` to `HB4xp67`, named `*xp*`): allowed in the clock tree and
+global route stages on `signoff_7`'s placement, they halved the hold buffers at global route (4,102
+`HB4xp67` against 8,777 `BUFx2`, 3.7% less cell area) with setup and hold a little better there
+(`runs/hold_1.rst`); the flow takes them in only after a full run shows extraction and sign-off agree.
 
 Alignment selects
 ~~~~~~~~~~~~~~~~~

@@ -10,6 +10,8 @@ took in; the ``signoff_4`` rows are the stages of the closure run, with hold at 
 on and the ECO row's slack from extraction before its edits. ``eco_5`` trial 1 ran a version of the
 ECO stage that was never committed, and its slack comes from the stage's own extraction; trial 2 ran
 the ECO stage of f7aca0c on a copy of ``signoff_6``'s build, and ``signoff_7`` is a fresh clone.
+``hold_1`` ran the clock tree and global route stages again on a copy of ``signoff_7``'s build with a
+change that is not in the flow.
 
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
 Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps) Overflow DRC   Cells (um2)
@@ -61,4 +63,5 @@ Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps)
 ``eco_5`` trial 1            none    ECO             41.8     0        4.1       n/a      0     n/a
 ``eco_5`` trial 2            f7aca0c sign-off        34.7     0        4.1       0        0     8,568
 ``signoff_7`` (extracted)    3353bc4 sign-off        34.7     0        4.1       0        0     8,568
+``hold_1`` (HB cells)        none    global route    31.4     0        11.2      0        n/a   8,248
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
