@@ -7,7 +7,7 @@ global route stages had one line added after their ``set_dont_use``::
     unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 ``make global_route THREADS=8`` then ran those two stages again from ``7_place.odb``. The change is
-not in the flow: it was judged at global route only (see below for what ran after).
+not in the flow: it was judged at global route, and the detailed route ran after (below).
 
 Why
 ---
@@ -43,10 +43,29 @@ Repair chose ``HB4xp67`` for all but two buffers (two SLVT copies). Hold buffers
 their area by 221 um2, the global route's wire by 2.9%, and setup and hold at global route both came
 out better.
 
+Detailed route and extraction
+-----------------------------
+
+With 0 overflow and setup and hold met at global route, ``make eco THREADS=8`` then ran the detailed
+route stage of the same flow on that database (11:31 to 12:14, 43 minutes against 47.9 in
+``signoff_7``, peak 22.9 GB): markers 14,830, 1,412, 654, 15, 0. The ECO stage's first report, on
+the detailed route's extraction before any edit::
+
+    routed, before the ECO
+    worst slack max 29.93
+    worst slack min 1.67
+    tns max 0.00
+
+with no slew, capacitance or fan-out violator, against +41.76 ps and -3.99 ps in ``signoff_7``. The
+ECO's repair then found 2 hold endpoints under its 4 ps margin (worst 1.675 ps, an SI pin) and added
+2 cells (19 in ``signoff_7``), with 4 nets to route again, and the two alignment-network nets of
+``signoff_7`` (``net3090``, ``net3178``) were listed again. The ECO stage's own route and sign-off
+were not waited for.
+
 Open
 ----
 
-- Detailed routing, the ECO stage and sign-off were not part of this judgement. Whether extraction
-  reads these cells' hold as the global route did (the margins of the specification were derived on
-  ``BUFx2`` chains), and whether sign-off passes them (slew on their outputs, the cell rules), needs
-  the full flow from a fresh clone; the change goes into the flow only with such a run.
+- Sign-off was not run on this database. Whether it passes these cells (slew at their outputs, the
+  cell rules) and how the 12 ps of setup given up against ``signoff_7`` at extraction (+29.9 against
+  +41.8 ps) come out there needs the full flow from a fresh clone; the change goes into the flow only
+  with such a run.
