@@ -64,4 +64,5 @@ Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps)
 ``eco_5`` trial 2            f7aca0c sign-off        34.7     0        4.1       0        0     8,568
 ``signoff_7`` (extracted)    3353bc4 sign-off        34.7     0        4.1       0        0     8,568
 ``hold_1`` (HB cells)        none    global route    31.4     0        11.2      0        n/a   8,248
+``hold_1`` (extracted)       none    detailed route  29.9     0        1.7       0        0     n/a
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
