@@ -59,8 +59,16 @@ the detailed route's extraction before any edit::
 with no slew, capacitance or fan-out violator, against +41.76 ps and -3.99 ps in ``signoff_7``. The
 ECO's repair then found 2 hold endpoints under its 4 ps margin (worst 1.675 ps, an SI pin) and added
 2 cells (19 in ``signoff_7``), with 4 nets to route again, and the two alignment-network nets of
-``signoff_7`` (``net3090``, ``net3178``) were listed again. The ECO stage's own route and sign-off
-were not waited for.
+``signoff_7`` (``net3090``, ``net3178``) were listed again. The ECO's route: markers 57, 17, 0
+(12:17 to 12:40); its extraction after: setup +29.94 ps, hold +4.98 ps (``signoff_7``: +41.78,
++4.07). The alignment-network report on its ``10_eco.odb``::
+
+    FAIL align-nets: 1 of the 20 longest network nets have a load whose routed path exceeds 1.5 times
+    its distance from the driver (worst net3178, path/dist 2.65)
+
+``net3178`` (the select net that kept its guides) did not come under the bound when routed again on
+this database, unlike in ``signoff_7`` (1.31), so the ECO stage's reroute along the guides is not a
+sure fix for a detailed-routing tree; its figure here was not traced further.
 
 Open
 ----
