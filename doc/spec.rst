@@ -420,6 +420,13 @@ the macros keeps its guides, since given the box the select net fell back to its
 both rules the report passed on that build, worst 1.50 (`runs/eco_5.rst`), and so it did in the
 fresh-clone run `signoff_7`, whose ECO stage wrote the same database.
 
+The reroute along a net's own guides is no sure fix for a detailed-routing tree. On the database of
+`hold_1` (`runs/hold_1.rst`), which differs from `signoff_7` only in its hold buffers, `net3178` was
+listed after the detailed route and still reached a load at 2.65 times its distance after the ECO
+stage routed it again. The ECO rule is a known weakness of the flow, and a layout change that moves
+the network's nets has to meet the bound by its cause, the tree that the router builds for a many-load
+net, and not count on the ECO stage.
+
 Hold buffers
 ~~~~~~~~~~~~
 
