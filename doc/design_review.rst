@@ -255,3 +255,16 @@ Findings
      - medium
      - A second pass from the measured arrivals, on port registers over 36 ps from the mean
      - `runs/cts_5.rst`, `make clock-report`, sign-off `clocks` of `runs/signoff_5.rst`
+   * - A13
+     - Seven mutants survive every bench run (23 of 30 caught against 26). Each leaves every port
+       unchanged, but five of them break an internal rule of the specification: a regfile write
+       clock that runs at edges without a write (two), a clock gate closed during a reset, an enable
+       chain bit that a reset does not clear at its first edge, and a slot released while its last
+       row waits in the fill buffer
+     - low
+     - None in the design, since no port shows them. Assertions of those rules fail on each of the
+       five written into the RTL by hand, but sign-off's mutant runs simulate the netlist that Yosys
+       writes from the RTL read without assertions, so they cannot count. The other two are proved to
+       change no output. The count stays open in `signoff/pending`
+     - `runs/mutants_2.rst`, `runs/mutants_3.rst` (assertions on a scratch clone, not in the RTL),
+       `make mutant-proofs`, sign-off `mutants`
