@@ -11,6 +11,11 @@ Unless stated otherwise, every figure here was measured on the closure run `sign
 (runs/signoff_7.rst, commit 3353bc4), from its routed database, through the hand-off views described
 at the end.
 
+Release 1.1 carries the views of the closure run `signoff_8` (runs/signoff_8.rst, commit e665a12),
+built from the same stage inputs on another machine. Its sign-off figures, its views check and its
+clock reports give the same values as those of `signoff_7`, and its drawings of the placement and
+the routed wires are the same files. The other figures below were not read again from its views.
+
 Pins
 ----
 

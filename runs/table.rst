@@ -11,7 +11,8 @@ on and the ECO row's slack from extraction before its edits. ``eco_5`` trial 1 r
 ECO stage that was never committed, and its slack comes from the stage's own extraction; trial 2 ran
 the ECO stage of f7aca0c on a copy of ``signoff_6``'s build, and ``signoff_7`` is a fresh clone.
 ``hold_1`` ran the clock tree and global route stages again on a copy of ``signoff_7``'s build with a
-change that is not in the flow.
+change that is not in the flow. ``signoff_8`` is a fresh clone of e665a12 on another machine, with the same
+stage inputs as ``signoff_7``.
 
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
 Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps) Overflow DRC   Cells (um2)
@@ -65,4 +66,8 @@ Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps)
 ``signoff_7`` (extracted)    3353bc4 sign-off        34.7     0        4.1       0        0     8,568
 ``hold_1`` (HB cells)        none    global route    31.4     0        11.2      0        n/a   8,248
 ``hold_1`` (extracted)       none    detailed route  29.9     0        1.7       0        0     n/a
+``signoff_8`` place          e665a12 placement       42.5     0        8.4       n/a      n/a   7,495
+``signoff_8`` clock tree     e665a12 clock tree      19.6     0        10.0      n/a      n/a   n/a
+``signoff_8`` global route   e665a12 global route    28.5     0        9.5       0        n/a   n/a
+``signoff_8`` (extracted)    e665a12 sign-off        34.7     0        4.1       0        0     8,568
 ============================ ======= =============== ======== ======== ========= ======== ===== ============

@@ -10,76 +10,92 @@ and two-line windows of current and warped history sit in four regfile macros.
 ![Routed layout](runs/signoff_7_wires.png)
 
 The picture shows the signal wires of the routed block of the latest closure run
-(`runs/signoff_7.rst`, 355.32 x 88.83 um, drawn by `make wires-picture`): the four tile macros upright in two back-to-back pairs,
-each macro's pins facing a band of logic, M6 (cyan) carrying their nets over the pairs, and the line
-macros in the east band.
+(`runs/signoff_8.rst`, 355.32 x 88.83 um, drawn by `make wires-picture`, the same file as for
+`signoff_7`): the four tile macros upright in two back-to-back pairs, each macro's pins facing a band
+of logic, M6 (cyan) carrying their nets over the pairs, and the line macros in the east band.
 
 ## Status
 
-**Release 1.0 is not signed off.** Release 1.0 is tag `v1.0` (`runs/release_1.rst`, built by
-`runs/signoff_4.rst`); `signoff run --release` on that build failed on a hold miss and on mutants.
+**Release 1.1 is not signed off.** Release 1.1 is tag `v1.1`, commit e665a12, the build of the
+closure run `signoff_8` (`runs/release_2.rst`). `signoff run --release` on that build gives SIGNOFF
+FAIL on the mutant count alone, since the release bars allow no open item. Release 1.0 (tag `v1.0`,
+`runs/release_1.rst`) failed on a hold miss and on mutants.
 
-The latest closure run, `signoff_7` (`runs/signoff_7.rst`), is one uninterrupted `make signoff` from a
-fresh clone of commit 3353bc4 with an empty `build/`: every stage from synthesis to the hand-off views,
-the ECO stage included, then the sign-off run with `--record` (its figures are `runs/signoff.csv`) and
-the project's own checks, in 2 h 38 min. The make exited 0. Sign-off gives SIGNOFF OPEN: 27 checks
-pass, among them slack (setup +34.7 ps, hold +4.1 ps), clocks (port register skew 32.1 ps against
-44.45, clock pin slew 33.7 ps against 60), electrical, routing, DRC, LVS, IR drop, power, equivalence,
-gate simulation and crossings. One item stays open, in `signoff/pending` with its figures:
+The closure run `signoff_8` (`runs/signoff_8.rst`) is one uninterrupted `make signoff` from a fresh
+clone of commit e665a12 with an empty `build/`: every stage from synthesis to the hand-off views, the
+ECO stage included, then the sign-off run with `--record` (its figures are `runs/signoff.csv`) and the
+project's own checks, in 4 h 45 min. The make exited 0. Sign-off gives SIGNOFF OPEN: 27 checks pass,
+among them slack (setup +34.7 ps, hold +4.1 ps), clocks (port register skew 32.1 ps against 44.45,
+clock pin slew 33.7 ps against 60), electrical, routing, DRC, LVS, IR drop, power, equivalence, gate
+simulation and crossings. Every one of the project's own checks passes. One item stays open, in
+`signoff/pending` with its figures:
 
-- mutants: 23 of 30 caught against 26 (19 of 20 in control logic), the best figure after three
-  approaches (`runs/mutants_2.rst`): every bench test type with seeds 1 to 12 on each survivor (768
-  runs, none caught), a bench check of STATUS.IDLE on every read (it caught mutant 20 and an RTL
-  miss), and k-induction proofs. What limits it: the seven survivors leave every port unchanged (a
-  fill-verdict term, a pending-entry term, two reset terms of enables, two register-file write clock
-  gates held open and a falling-edge clock on a FIFO entry), two of them proved so by k-induction
-  (`make mutant-proofs`), and the bench sees only the ports.
+- mutants: 23 of 30 caught against 26 (18 of 20 in control logic, which passes), the best figure after
+  four approaches (`runs/mutants_2.rst`, `runs/mutants_3.rst`): every bench test type with seeds 1 to
+  12 on each survivor (768 runs, none caught), a bench check of STATUS.IDLE on every read (it caught
+  mutant 20 and an RTL miss), k-induction proofs, and assertions of the specification's internal
+  rules. The assertions fail on five of the survivors written into the RTL by hand, but sign-off's
+  mutant runs simulate the netlist that Yosys writes from the RTL read without assertions, so they
+  cannot count. What limits the count: the seven survivors leave every port unchanged (a fill-verdict
+  term, a pending-entry term, two reset terms of enables, two register-file write clock gates held
+  open and a falling-edge clock on a FIFO entry), two of them proved so by k-induction (`make
+  mutant-proofs`), and the bench sees only the ports.
 
-Every one of the project's own checks passes, the alignment network among them: in its 20 longest
-nets no load's routed path exceeds 1.5 times its distance from the driver (worst 1.50, a connection of
-6.28 um for 4.20). It took four changes: Prim-Dijkstra trees for the selects (`signoff_4`: 5 of 20
-over, worst 3.10), select registers per half pixel and pair (`signoff_5`: 3 of 20, worst 2.03), a
-wider M6 reserve with guides from one full global route (`signoff_6`: 2 of 20, worst 2.71), and an
-ECO stage that routes the nets over the bound again, a net with a connection across the tile macros
-over guides on its pin box (`runs/eco_4.rst`, `runs/eco_5.rst`).
+Nothing is signed off, since sign-off gives SIGNOFF OPEN and only SIGNOFF PASS signs the design off.
+The build meets every target of the table below except the mutant count.
 
-Closure, SIGNOFF PASS with every own check passing, is not reached: the mutant count stays open.
+The alignment network's bound took four changes: Prim-Dijkstra trees for the selects (`signoff_4`: 5
+of its 20 longest nets over 1.5, worst 3.10), select registers per half pixel and pair (`signoff_5`: 3
+of 20, worst 2.03), a wider M6 reserve with guides from one full global route (`signoff_6`: 2 of 20,
+worst 2.71), and an ECO stage that routes the nets over the bound again, a net with a connection
+across the tile macros over guides on its pin box (`runs/eco_4.rst`, `runs/eco_5.rst`). The reroute
+along a net's own guides is not a sure fix (specification, Margins before routing).
+
+The flow is run at 8 threads. On one machine it repeated exactly: `signoff_6` and `signoff_7` wrote
+the same global-route database, and `signoff_7`'s ECO stage the same database as its trial. Across
+machines of the same kind it does not repeat to the byte. `signoff_8`, on another machine, wrote a
+different global-route database, while every figure that sign-off records, the marker counts of every
+routing iteration and the drawings of placement and routed wires came out the same as in `signoff_7`.
+A build of 4a7a546 (the same stage inputs) on a third machine, not run here, was reported with setup
++38.0 ps at SS against +34.7, hold +4.06 ps against +4.07, 417,968 um of wire against 417,967, and the
+alignment network's worst connection at 1.45 on `net2987` against 1.50 on `net3186`. The figures in
+this file are those of `signoff_8`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 4 pixels per cycle | 4.0 | signoff `bench`, `signoff_7` |
-| Latency, input to output beat | 48 cycles | 46 | signoff `bench`, `signoff_7` |
-| Core clock, func, extracted | 889 ps, slack >= 0 | +34.7 ps at SS, +162.3 at TT, +226.7 at FF | `signoff_7` |
-| Hold, func and shift, extracted | >= 0 | +7.3 ps at SS, +5.2 at TT, +4.1 at FF | `signoff_7` |
-| Setup, shift (10 ns) | >= 0 | +850.6 ps | `signoff_7` |
-| Port register skew, every corner | 5% of the period (44.45 ps) | 32.1 ps at SS, 24.8 at TT, 21.6 at FF | `signoff_7` |
-| Clock pin slew at TT | 60 ps | 33.7 ps | `signoff_7` |
-| Slew, every pin | 320 ps (SDC) | 278.6 ps at SS, 253.0 at TT, 264.5 at FF | `signoff_7` |
-| Static IR drop, tile macros at 4 mW | 3% per rail | 2.40% (16.8 mV) on VSS, 1.76% on VDD | `signoff_7` |
-| Power at TT, workload | no limit set | 72.21 mW, 40.40 in macros, 9.57 in the clock | `signoff_7` |
-| DRC, routing | clean | 0 markers, 0 router markers, no open or short | `signoff_7` |
-| LVS | clean | passes (metal traced to cell pins; ASAP7 has no LVS deck) | `signoff_7` |
-| Global route overflow | 0 | 0 | `signoff_7` |
-| Die area | at most 31,564 um2 | 31,563 um2 (355.32 x 88.83 um) | `signoff_7` |
-| Utilization (cells, taps, macros over core) | 47% at freeze | 46.8% placed, 50.4% final | `signoff_7` |
-| SLVT share of cells | at most 32% | 3.9% | own floorplan check, `signoff_7` |
-| Scan chains | 16, balanced within 10 flops | 16 of 610 to 611 flops, reg_clk flops ahead of the lockup latch | own checks, `signoff_7` |
-| Floorplan, pins, layers, macro tracks | as specified | 42 of 42 floorplan checks pass | `signoff_7` |
-| Planned size | about 48,000 cells | 51,729 at synthesis, 48,218 logic cells routed, 61,641 placed cells with 8,796 hold buffers | `signoff_7` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30, 19 of 20 | `signoff_7` |
-| Line and branch coverage | 90% | 100% lines, 100% branches | `signoff_7` |
-| Equivalence, gate simulation, crossings, structure | pass | pass | `signoff_7` |
-| Scan shift through every chain | 16 chains shift | passes, 16 chains, 9,772 scan flops | own check, `signoff_7` |
-| Four-state run, control outputs after reset | no unknown | passes | own check, `signoff_7` |
-| Alignment network, routed path to each load over its distance from the driver | at most 1.5 | passes: 0 of the 20 longest nets over, worst 1.50 (6.28 um for 4.20) | own check, `signoff_7` |
-| Alignment network, routed length over the pins' half perimeter (fan-out, for information) | not bounded | up to 1.52 | own check, `signoff_7` |
-| Hand-off views read back | pass | passes | own check, `signoff_7` |
+| Throughput | 4 pixels per cycle | 4.0 | signoff `bench`, `signoff_8` |
+| Latency, input to output beat | 48 cycles | 46 | signoff `bench`, `signoff_8` |
+| Core clock, func, extracted | 889 ps, slack >= 0 | +34.7 ps at SS, +162.3 at TT, +226.7 at FF | `signoff_8` |
+| Hold, func and shift, extracted | >= 0 | +7.3 ps at SS, +5.2 at TT, +4.1 at FF | `signoff_8` |
+| Setup, shift (10 ns) | >= 0 | +850.6 ps | `signoff_8` |
+| Port register skew, every corner | 5% of the period (44.45 ps) | 32.1 ps at SS, 24.8 at TT, 21.6 at FF | `signoff_8` |
+| Clock pin slew at TT | 60 ps | 33.7 ps | `signoff_8` |
+| Slew, every pin | 320 ps (SDC) | 278.6 ps at SS, 253.0 at TT, 264.5 at FF | `signoff_8` |
+| Static IR drop, tile macros at 4 mW | 3% per rail | 2.40% (16.8 mV) on VSS, 1.76% on VDD | `signoff_8` |
+| Power at TT, workload | no limit set | 72.21 mW, 40.40 in macros, 9.57 in the clock | `signoff_8` |
+| DRC, routing | clean | 0 markers, 0 router markers, no open or short | `signoff_8` |
+| LVS | clean | passes (metal traced to cell pins; ASAP7 has no LVS deck) | `signoff_8` |
+| Global route overflow | 0 | 0 | `signoff_8` |
+| Die area | at most 31,564 um2 | 31,563 um2 (355.32 x 88.83 um) | `signoff_8` |
+| Utilization (cells, taps, macros over core) | 47% at freeze | 46.8% placed, 50.4% final | `signoff_8` |
+| SLVT share of cells | at most 32% | 3.9% | own floorplan check, `signoff_8` |
+| Scan chains | 16, balanced within 10 flops | 16 of 610 to 611 flops, reg_clk flops ahead of the lockup latch | own checks, `signoff_8` |
+| Floorplan, pins, layers, macro tracks | as specified | 42 of 42 floorplan checks pass | `signoff_8` |
+| Planned size | about 48,000 cells | 51,729 at synthesis, 48,218 logic cells routed, 61,641 placed cells with 8,796 hold buffers | `signoff_8` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30, 18 of 20 | `signoff_8` |
+| Line and branch coverage | 90% | 100% lines, 100% branches | `signoff_8` |
+| Equivalence, gate simulation, crossings, structure | pass | pass | `signoff_8` |
+| Scan shift through every chain | 16 chains shift | passes, 16 chains, 9,772 scan flops | own check, `signoff_8` |
+| Four-state run, control outputs after reset | no unknown | passes | own check, `signoff_8` |
+| Alignment network, routed path to each load over its distance from the driver | at most 1.5 | passes: 0 of the 20 longest nets over, worst 1.50 (6.28 um for 4.20) | own check, `signoff_8` |
+| Alignment network, routed length over the pins' half perimeter (fan-out, for information) | not bounded | up to 1.52 | own check, `signoff_8` |
+| Hand-off views read back | pass | passes | own check, `signoff_8` |
 
 The first routed run (`runs/signoff_2.rst`) missed setup by 44.3 ps, shift hold on 707 endpoints and
 the drop at 3.12%; the second (`runs/signoff_3.rst`) closed those; `signoff_4` closed port skew, slew
 and setup margin and left one hold miss, which the ECO stage of `signoff_5` closed; `signoff_6` is the
-first fresh-clone make whose sign-off has only the mutants open, and `signoff_7` the first whose own
-checks all pass. Figures name the run that made
+first fresh-clone make whose sign-off has only the mutants open, `signoff_7` the first whose own
+checks all pass, and `signoff_8` repeats it from the same stage inputs on another machine. Figures name the run that made
 them. SRAM views are typical only, with a 10% derate, so slack on paths through the macros is an
 estimate.
 
