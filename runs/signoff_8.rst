@@ -12,7 +12,8 @@ against 48.
 =================== ======== ==================================================================
 Stage               Minutes  Result
 =================== ======== ==================================================================
-Synthesis           4.3      51,737 cells, 9,776 flops, as ``signoff_7``
+Synthesis           4.3      51,737 cells, 9,776 flops, as ``signoff_7``; ``1_synth.v`` MD5
+                             a2afbfb3c275871ad863de7eae602883
 Floorplan to place  17.8     setup +42.5 ps, hold +8.4 ps (placement estimates); the placement
                              picture is byte for byte ``signoff_7_place.png``
 Clock tree          22.8     port registers 0 over 44.45 ps after the second pass (worst 32.7
