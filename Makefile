@@ -93,6 +93,7 @@ test:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(THREADS)
 	$(MAKE) model-test
 	$(MAKE) align-nets-test
+	$(MAKE) hold-cells-test
 	$(MAKE) mutant-proofs
 	$(MAKE) place
 	$(MAKE) early
@@ -110,6 +111,7 @@ signoff: gds views
 	$(MAKE) scan-shift SCAN_DATABASE=$(BUILD)/11_final.odb || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) align-nets || status=1; \
+	$(MAKE) hold-cells || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) clock-report-routed || status=1; \
 	$(MAKE) views-check || status=1; \

@@ -49,6 +49,48 @@ align-nets-test:
 	$(call align_fails,unrouted,have no routing)
 	$(call align_fails,missing,missing database)
 
+# HOLD CELLS
+# Every hold cell of the final database traced to the path that it repairs, at SS and FF in both modes on
+# sign-off's parasitics, and tabled by class. The count and area are bounded by the targets of the hold
+# repair work (runs/hold_2.rst). OpenSTA passes no clock edge through a clock gate whose test enable is
+# held, so in the shift sessions the gated registers' paths come out untraced.
+HOLD_DATABASE ?= $(BUILD)/11_final.odb
+HOLD_SPEF ?= build/signoff-full/parasitics
+HOLD_WORK ?= build/checks/hold
+HOLD_LIMITS ?= --max-cells 4000 --max-area 320
+
+hold-cells:
+	mkdir -p $(HOLD_WORK)
+	for corner in SS FF; do \
+	  test -f $(HOLD_SPEF)/$$corner.spef || { echo "FAIL hold-cells: missing $(HOLD_SPEF)/$$corner.spef"; exit 1; }; \
+	  for mode in func shift; do \
+	    TRACE_DATABASE=$(HOLD_DATABASE) TRACE_CORNER=$$corner TRACE_MODE=$$mode \
+	      TRACE_PARASITICS=$(HOLD_SPEF)/$$corner.spef TRACE_OUTPUT=$(HOLD_WORK)/$${mode}_$$corner.tsv \
+	      openroad -exit -no_init -threads 4 scripts/hold_trace.tcl > $(HOLD_WORK)/$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(HOLD_WORK)/$${mode}_$$corner.log; echo "FAIL hold-cells: trace $$mode $$corner"; exit 1; }; \
+	  done; \
+	done
+	$(PYTHON) scripts/hold_table.py $(foreach corner,SS FF,$(foreach mode,func shift,$(mode)_$(corner)=$(HOLD_WORK)/$(mode)_$(corner).tsv)) \
+	  $(HOLD_LIMITS) --cells $(HOLD_WORK)/cells.tsv
+
+# HOLD CELL CASES
+# Two cells within the bounds pass. Over the count, over the area, a trace without a class column and two
+# sessions that traced different cells must each fail.
+HOLD_CASES := tests/cases/hold_cells
+
+define hold_fails
+	! $(PYTHON) scripts/hold_table.py $(2) --max-cells 2 --max-area 0.2 > $(HOLD_WORK)/$(1).log 2>&1
+	grep -q '^FAIL hold-cells: .*$(3)' $(HOLD_WORK)/$(1).log
+endef
+
+hold-cells-test:
+	mkdir -p $(HOLD_WORK)
+	$(PYTHON) scripts/hold_table.py func_FF=$(HOLD_CASES)/two.tsv --max-cells 2 --max-area 0.2
+	$(call hold_fails,count,func_FF=$(HOLD_CASES)/three.tsv,3 hold cells (limit 2))
+	$(call hold_fails,area,func_FF=$(HOLD_CASES)/two_large.tsv,0.2 um2 (limit 0.2))
+	$(call hold_fails,columns,func_FF=$(HOLD_CASES)/no_class.tsv,holds no trace)
+	$(call hold_fails,sessions,func_FF=$(HOLD_CASES)/two.tsv func_SS=$(HOLD_CASES)/three.tsv,traced other cells)
+
 # PICTURE OF THE ROUTED WIRES
 # The layout viewer runs without a display (offscreen).
 WIRES_DATABASE ?= $(BUILD)/11_final.odb
@@ -59,4 +101,4 @@ wires-picture:
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) WIRES_DATABASE=$(WIRES_DATABASE) \
 	  WIRES_PICTURE=$(WIRES_PICTURE) openroad -exit -no_init -threads 2 scripts/wires_picture.tcl
 
-.PHONY: scan-shift four-state align-nets align-nets-test wires-picture
+.PHONY: scan-shift four-state align-nets align-nets-test hold-cells hold-cells-test wires-picture
