@@ -274,4 +274,47 @@ module sru_history #(
     end
   end
 
+  // RULE CHECKS
+  // Synthesis must not see a check's own state, because even a variable that Yosys removes again
+  // reorders the netlist that it writes.
+`ifndef SYNTHESIS
+  // Slot released after its nine rows are written
+  // A row is marked when its write reaches the lower bank of its pair, and a slot that turned
+  // resident at the last edge must have all nine rows marked. Allocation clears the slot's marks.
+  always @(posedge clk) begin : release_check
+    static logic            reset_seen = 1'b0;
+    static logic [47:0]     resident_before = '1;
+    static logic [8:0]      rows_written [48];
+    static logic [1:0]      bank_writes;
+    static logic [1:0][7:0] bank_addresses;
+    static int              written_slot;
+    static int              written_row;
+
+    for (int s = 0; s < 48; s++) begin
+      if (reset_seen & !rst & vector.slot_resident[s] & !resident_before[s]) begin
+        slot_released_after_rows_written: assert (&rows_written[s])
+          else $error("slot %0d released with rows %b written", s, rows_written[s]);
+      end
+    end
+    resident_before = vector.slot_resident;
+    reset_seen      = reset_seen | rst;
+
+    if (vector.allocate) begin
+      rows_written[vector.slot] = '0;
+    end
+
+    bank_writes[0]    = tile_buffer.bank[0].sram.enable & tile_buffer.bank[0].sram.write_enable;
+    bank_writes[1]    = tile_buffer.bank[2].sram.enable & tile_buffer.bank[2].sram.write_enable;
+    bank_addresses[0] = tile_buffer.bank[0].sram.address;
+    bank_addresses[1] = tile_buffer.bank[2].sram.address;
+    for (int p = 0; p < 2; p++) begin
+      written_slot = bank_addresses[p] / 5;
+      written_row  = 2 * (bank_addresses[p] % 5) + (p + written_slot) % 2;
+      if (bank_writes[p] & (written_slot < 48) & (written_row < 9)) begin
+        rows_written[written_slot][written_row] = 1'b1;
+      end
+    end
+  end
+`endif
+
 endmodule

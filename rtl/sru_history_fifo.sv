@@ -85,4 +85,24 @@ module sru_history_fifo #(
     head_data <= entries[read_pointer];
   end
 
+  // RULE CHECKS
+`ifndef SYNTHESIS
+  // Clock gates open in reset
+  always @(posedge clk) begin
+    if (rst) begin
+      head_gate_open_in_reset: assert (head_gate.enable)
+        else $error("FIFO head clock gate closed during a reset");
+    end
+  end
+
+  for (genvar e = 0; e < STORAGE; e++) begin : entry_check
+    always @(posedge clk) begin
+      if (rst) begin
+        entry_gate_open_in_reset: assert (entry[e].gate.enable)
+          else $error("FIFO entry %0d clock gate closed during a reset", e);
+      end
+    end
+  end
+`endif
+
 endmodule

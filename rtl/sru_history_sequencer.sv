@@ -223,4 +223,20 @@ module sru_history_sequencer #(
 
   assign busy = phase | (beats_pending != '0) | (enable_stage1 & emit0) | emit1 | emit2;
 
+  // RULE CHECKS
+  // Synthesis must not see a check's own state, because even a variable that Yosys removes again
+  // reorders the netlist that it writes.
+`ifndef SYNTHESIS
+  // Enable chain clear one edge into a reset
+  always @(posedge clk) begin : enable_chain_check
+    static logic reset_edge = 1'b0;
+
+    if (reset_edge) begin
+      enable_chain_clear_in_reset: assert ({sequence_enable, enable_stage1, enable_stage2, history_enable} == 4'b0000)
+        else $error("history enable chain not clear one edge into a reset");
+    end
+    reset_edge = rst;
+  end
+`endif
+
 endmodule

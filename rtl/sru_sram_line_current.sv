@@ -51,4 +51,23 @@ module sru_sram_line_current #(
   assign read_data = macro_read_data[WIDTH-1:0];
   assign unused_read_data = macro_read_data[45:WIDTH];
 
+  // RULE CHECKS
+`ifndef SYNTHESIS
+  // Regfile write clock only at a write
+  always @(posedge write_clock) begin
+    if (!rst & !scan_en) begin
+      write_clock_at_write: assert (write_enable)
+        else $error("regfile write clock pulsed at an edge without a write");
+    end
+  end
+
+  // Clock gates open in reset
+  always @(posedge clk) begin
+    if (rst) begin
+      port_gates_open_in_reset: assert (read_gate.enable & write_gate.enable)
+        else $error("regfile port clock gate closed during a reset");
+    end
+  end
+`endif
+
 endmodule
