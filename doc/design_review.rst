@@ -262,9 +262,10 @@ Findings
        chain bit that a reset does not clear at its first edge, and a slot released while its last
        row waits in the fill buffer
      - low
-     - None in the design, since no port shows them. Assertions of those rules fail on each of the
-       five written into the RTL by hand, but sign-off's mutant runs simulate the netlist that Yosys
-       writes from the RTL read without assertions, so they cannot count. The other two are proved to
-       change no output. The count stays open in `signoff/pending`
-     - `runs/mutants_2.rst`, `runs/mutants_3.rst` (assertions on a scratch clone, not in the RTL),
-       `make mutant-proofs`, sign-off `mutants`
+     - None in the design, since no port shows them. The RTL asserts those rules (specification,
+       Verification), and each assertion fails on its survivor written into the RTL by hand, but
+       sign-off's mutant runs simulate the netlist that Yosys writes from the RTL read without
+       assertions, so they cannot count. The other two are proved to change no output. The count
+       stays open in `signoff/pending`
+     - `runs/mutants_2.rst`, `runs/mutants_3.rst`, `runs/assertions_1.rst`, `make mutant-proofs`,
+       sign-off `mutants`

@@ -254,6 +254,47 @@ Clocks, resets and test
   steps stay under one leaf buffer. The chain ends drive `scan_out` and so count as port registers;
   some of them sit behind clock gates.
 
+Verification
+------------
+
+The testbench judges the unit at its ports against the reference model. Four rules of this
+specification leave no trace at the ports, so the RTL asserts each of them in the module where the
+rule lives. A failed assertion ends a bench run with an error, so the run fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Rule
+     - Module
+     - Assertion label
+   * - Each regfile port clock passes a clock gate on its enable, so outside a reset and scan shift
+       the write clock pulses only at an edge with a write
+     - `sru_sram_line_current`, `sru_sram_line_history`
+     - `write_clock_at_write`
+   * - During a reset every clock gate is held open (regfile port gates)
+     - `sru_sram_line_current`, `sru_sram_line_history`
+     - `port_gates_open_in_reset`
+   * - During a reset every clock gate is held open (run-ahead FIFO entry and head gates)
+     - `sru_history_fifo`
+     - `entry_gate_open_in_reset`, `head_gate_open_in_reset`
+   * - Only control state is reset, and the history enable chain is control state, so its four bits
+       are 0 one edge into a reset
+     - `sru_history_sequencer`
+     - `enable_chain_clear_in_reset`
+   * - A slot is released only after all nine rows have been written into the SRAM, counted by a
+       scoreboard at the bank pins
+     - `sru_history`
+     - `slot_released_after_rows_written`
+
+The assertions, with the state that the chain and release checks keep, stand behind
+`ifndef SYNTHESIS`. Yosys defines `SYNTHESIS` in every read, so synthesis, the k-induction proofs
+and sign-off's mutant build see none of them, while Verilator (the testbench) and Icarus (the
+four-state run) simulate them. The guard keeps the synthesized netlist exactly as it was. Without
+it, a check variable that Yosys reads and then removes as unused still reorders the module, and the
+netlist came out different (`runs/assertions_1.rst`). Sign-off's mutant runs simulate that netlist,
+so the assertions do not count towards the mutant figure.
+
 Floorplan
 ---------
 
