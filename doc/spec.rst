@@ -250,8 +250,10 @@ Clocks, resets and test
 * Scan uses muxed-D flops in 16 chains balanced within 10 flops, shifted at 100 MHz on both clocks.
   All `reg_clk` flops lead chain 0 and pass to the `clk` flops through one lockup latch. No chain
   ends on a synchronizer's first stage, and the reset synchronizers stay off the chains. Chains are
-  stitched by place before the clock tree and reordered leaf by leaf after it, so that most shift
-  steps stay under one leaf buffer. The chain ends drive `scan_out` and so count as port registers;
+  stitched by place before the clock tree. Once the tree is built, the `clk` flops are stitched again
+  in the order of a depth-first walk of it, a leaf's flops nearest first and then the nearest sibling
+  leaf, and cut into chains of the same lengths, so that most shift steps stay under one leaf buffer
+  and the rest cross between siblings. The chain ends drive `scan_out` and so count as port registers;
   some of them sit behind clock gates.
 
 Verification

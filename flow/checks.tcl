@@ -165,3 +165,12 @@ proc check_taps {} {
     }
   }
 }
+
+# Repair hold with the named LVT hold buffers, which stay barred everywhere else, so that slew, load and
+# setup repair never take a slow hold buffer for a repeater.
+proc repair_hold {margin buffers} {
+  set cells [get_lib_cells [lmap name $buffers {string cat $name _ASAP7_75t_L}]]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $margin -verbose
+  set_dont_use $cells
+}

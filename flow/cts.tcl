@@ -25,6 +25,12 @@ check_macros
 source $platform/setRC.tcl
 # The platform estimates clock wires at 51 ohm/um, while the tree runs on M5 at 19.
 set_wire_rc -clock -layer M5
+# CELLS NOT USED
+# The platform bars NAND2x1p5 and NOR2x1p5 (*x1p*) and the 61 cells of fractional drive (*xp*), among them
+# the kit's four hold buffers. Scan flops and clock gates come only from the scan and clock gate stages,
+# and DFFHQx4 has no scan twin. Hold repair alone gets the LVT hold buffers back (repair_hold): each gives
+# a delay for less area than a chain of BUFx2, and in signoff_8 all 8,796 hold cells were BUFx2 for want
+# of them. Their SLVT copies stay barred, since a faster, leakier hold buffer only costs more of them.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -516,26 +522,29 @@ proc report_port_registers {label} {
     puts "port registers over 40 ps from the mean:\n[join $near \n]"
   }
 }
-# SCAN ORDER ALONG THE TREE
+# SCAN CHAINS ALONG THE TREE
 # The chains were stitched by location before the tree existed, so a shift step often crosses from one
-# leaf buffer, or one gated subtree, to another, and a QN to SI hop with tens of picoseconds of skew
-# takes hold buffers at FF. Each chain is cut into segments at the hops that placement repair buffered
-# (16 of 9,682 at placement, the scan-in port buffers among them), and within a segment the flops are
-# ordered leaf by leaf: the leaves follow the segment's old order (by their flops' mean place in it),
-# and each leaf keeps its flops' old order. The first and last flop of each segment stay, so the scan
-# ports, the lockup latch, the repair buffers and the rule that no chain ends on a synchronizer's first
-# stage are untouched. The pins move through the timer's disconnect_pin and connect_pin.
+# leaf buffer, or one gated subtree, to another, and a QN to SI step between leaves of different branches
+# takes hold buffers at FF: in signoff_8, 2,071 of the 8,796 hold buffers sat on such steps and only 66
+# on steps within one leaf (runs/hold_2.rst). The core flops are therefore stitched again here, in the
+# order of a depth-first walk of the built tree: all flops of a leaf in a row, nearest first, then the
+# nearest sibling leaf, so that most steps stay on one leaf and the rest cross between siblings. The
+# walk passes clock gates, so each gated subtree stays together. The order is cut into 16 chains of the
+# lengths that placement gave; chain 0 keeps its register-clock flops and lockup latch ahead of the core
+# flops, and a chain that would end on a synchronizer's first stage ends on its last flop that is none. Every
+# pin moves through the timer's disconnect_pin and connect_pin, and the buffers that only served the
+# old steps are deleted.
 proc is_buffer_inst {inst} {
   set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
-  return [expr {$cell ne "" && [get_property $cell is_buffer]}]
+  return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
 }
-# The next flop of a chain and whether its SI lies on the net itself, searched through buffers.
+# The next flop of a chain and the buffers passed on the way to its SI.
 proc next_flop {net} {
   set buffers {}
   foreach pin [$net getITerms] {
     if {![$pin isInputSignal]} continue
     if {[[$pin getMTerm] getName] eq "SI"} {
-      return [list [$pin getInst] 1]
+      return [list [$pin getInst] {}]
     }
     if {[is_buffer_inst [$pin getInst]]} {
       lappend buffers [$pin getInst]
@@ -544,48 +553,26 @@ proc next_flop {net} {
   foreach buffer $buffers {
     foreach pin [$buffer getITerms] {
       if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-        set next [next_flop [$pin getNet]]
-        if {[lindex $next 0] ne "NULL"} {
-          return [list [lindex $next 0] 0]
+        lassign [next_flop [$pin getNet]] next passed
+        if {$next ne "NULL"} {
+          return [list $next [concat [list $buffer] $passed]]
         }
       }
     }
   }
-  return [list NULL 0]
+  return [list NULL {}]
 }
 proc chain_from {net} {
   set flops {}
-  set direct {}
+  set buffers {}
   while {1} {
-    lassign [next_flop $net] next link
+    lassign [next_flop $net] next passed
     if {$next eq "NULL"} break
     lappend flops $next
-    lappend direct $link
+    lappend buffers {*}$passed
     set net [[$next findITerm QN] getNet]
   }
-  return [list $flops $direct]
-}
-proc leaf_order {segment} {
-  if {[llength $segment] < 3} {
-    return $segment
-  }
-  set leaves {}
-  set index 0
-  foreach inst [lrange $segment 1 end-1] {
-    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $index $inst]
-    incr index
-  }
-  set groups {}
-  dict for {leaf members} $leaves {
-    set mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double([llength $members])}]
-    lappend groups [list $mean [lmap member $members {lindex $member 1}]]
-  }
-  set order [list [lindex $segment 0]]
-  foreach group [lsort -real -index 0 $groups] {
-    lappend order {*}[lindex $group 1]
-  }
-  lappend order [lindex $segment end]
-  return $order
+  return [list $flops $buffers]
 }
 proc leaf_hops {flops} {
   set hops 0
@@ -596,73 +583,215 @@ proc leaf_hops {flops} {
   }
   return $hops
 }
-# Flops of the register clock never move, and no new hop between the clocks may appear: such a hop
-# needs a lockup latch.
 set register_set {}
 foreach cell [all_registers -clock reg_clk -cells] {
   dict set register_set [sta::sta_to_db_inst $cell] 1
 }
-proc domain_hops {flops} {
-  global register_set
-  set hops 0
-  foreach a [lrange $flops 0 end-1] b [lrange $flops 1 end] {
-    if {[dict exists $register_set $a] != [dict exists $register_set $b]} {
-      incr hops
+
+# Synchronizer first stages: flops fed from the other clock
+set first_stages {}
+foreach inst [dict keys $register_set] {
+  if {![string match "SDF*" [[$inst getMaster] getName]]} continue
+  foreach cell [get_fanout -flat -from [get_pins [$inst getName]/QN] -endpoints_only -only_cells] {
+    set fanout [sta::sta_to_db_inst $cell]
+    if {$fanout ne "NULL"} {
+      dict set first_stages $fanout 1
     }
   }
-  return $hops
 }
+
+# Old chains
+set heads {}
+set tails {}
+set old_buffers {}
+set old_lengths {}
 set hops_before 0
-set hops_after 0
 for {set chain 0} {$chain < 16} {incr chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   if {$chain == 0} {
-    set net [[[$block findInst scan_lockup] findITerm Q] getNet]
+    set head [[[$block findInst scan_lockup] findITerm Q] getNet]
+  } else {
+    set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set port_buffer [[lindex [$head getITerms] 0] getInst]
+    if {[llength [$head getITerms]] != 1 || ![string match input* [$port_buffer getName]]} {
+      error "scan_in\[$chain\] does not drive one input buffer"
+    }
+    set head [[$port_buffer findITerm Y] getNet]
   }
-  lassign [chain_from $net] flops direct
+  set tail [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms]
+  if {[llength $tail] != 1 || ![string match output* [[[lindex $tail 0] getInst] getName]]} {
+    error "scan_out\[$chain\] is not driven by one output buffer"
+  }
+  set tail [[[lindex $tail 0] getInst] findITerm A]
+  lassign [chain_from $head] flops passed
   if {[llength $flops] < 500} {
     error "scan chain $chain: only [llength $flops] flops traced from its start"
   }
-  set segments {}
-  set segment {}
-  foreach inst $flops link $direct {
-    set fixed [dict exists $register_set $inst]
-    if {(!$link || $fixed) && [llength $segment]} {
-      lappend segments $segment
-      set segment {}
+  # Buffers between the last flop and the output buffer
+  set net [$tail getNet]
+  while {[[[driver_of $net] getInst] findITerm QN] eq "NULL"} {
+    set buffer [[driver_of $net] getInst]
+    if {![is_buffer_inst $buffer]} {
+      error "scan_out\[$chain\] is reached through [[$buffer getMaster] getName]"
     }
-    lappend segment $inst
-    if {$fixed} {
-      lappend segments $segment
-      set segment {}
+    lappend passed $buffer
+    set net [input_net $buffer]
+  }
+  if {[[driver_of $net] getInst] ne [lindex $flops end]} {
+    error "scan_out\[$chain\] is not reached from the last flop of its chain"
+  }
+  lappend heads $head
+  lappend tails $tail
+  lappend old_buffers {*}$passed
+  lappend old_lengths [expr {[llength $flops] + ($chain == 0 ? [dict size $register_set] : 0)}]
+  incr hops_before [leaf_hops $flops]
+}
+
+# Depth-first walk of the tree
+set walk_order {}
+set walk_x 0
+set walk_y 0
+lassign [[$block findInst scan_lockup] getLocation] walk_x walk_y
+proc nearest {insts} {
+  global walk_x walk_y
+  set best ""
+  set best_distance inf
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $walk_x) + abs($y - $walk_y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
     }
   }
-  if {[llength $segment]} {
-    lappend segments $segment
+  return $best
+}
+proc walk_tree {net} {
+  global walk_order walk_x walk_y register_set
+  set flops {}
+  set children {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$pin getMTerm] getName] eq "CLK"} {
+      if {![dict exists $register_set $inst]} {
+        lappend flops $inst
+      }
+    } elseif {[string match ICG* $master] && [[$pin getMTerm] getName] eq "CLK"} {
+      lappend children $inst
+    } elseif {[is_buffer_inst $inst]} {
+      lappend children $inst
+    }
   }
-  set order {}
-  foreach segment $segments {
-    set new [leaf_order $segment]
-    foreach inst [lrange $new 1 end] previous [lrange $new 0 end-1] {
-      set driver [[$previous findITerm QN] getNet]
-      set current [[$inst findITerm SI] getNet]
-      if {$current ne $driver} {
-        disconnect_pin [get_nets [$current getName]] [get_pins [$inst getName]/SI]
-        connect_pin [get_nets [$driver getName]] [get_pins [$inst getName]/SI]
+  while {[llength $flops]} {
+    set inst [nearest $flops]
+    set flops [lsearch -all -inline -not -exact $flops $inst]
+    lappend walk_order $inst
+    lassign [$inst getLocation] walk_x walk_y
+  }
+  while {[llength $children]} {
+    set inst [nearest $children]
+    set children [lsearch -all -inline -not -exact $children $inst]
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        walk_tree [$pin getNet]
       }
     }
-    lappend order {*}$new
-  }
-  incr hops_before [leaf_hops $flops]
-  incr hops_after [leaf_hops $order]
-  if {[domain_hops $order] > [domain_hops $flops]} {
-    error "scan chain $chain: reordering made [domain_hops $order] hops between the clocks, [domain_hops $flops] before"
-  }
-  if {[lindex [chain_from $net] 0] ne $order} {
-    error "scan chain $chain does not follow the new order after reordering"
   }
 }
-puts "scan shift steps between clock leaves: $hops_before before reordering, $hops_after after"
+walk_tree $clock_root
+set core_count 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $register_set $inst]} {
+    incr core_count
+  }
+}
+if {[llength $walk_order] != $core_count || [llength [lsort -unique $walk_order]] != $core_count} {
+  error "the tree walk reached [llength $walk_order] core scan flops of $core_count"
+}
+
+# New chains
+set start 0
+set new_lengths {}
+set hops_after 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  set length [lindex $old_lengths $chain]
+  if {$chain == 0} {
+    set length [expr {$length - [dict size $register_set]}]
+  }
+  if {$chain == 15} {
+    set length [expr {[llength $walk_order] - $start}]
+  }
+  set order [lrange $walk_order $start [expr {$start + $length - 1}]]
+  incr start $length
+  for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
+    if {![dict exists $first_stages [lindex $order $last]]} break
+  }
+  set order [concat [lreplace $order $last $last] [lindex $order $last]]
+  set net [lindex $heads $chain]
+  foreach inst $order {
+    set pin [$inst findITerm SI]
+    if {[$pin getNet] ne $net} {
+      disconnect_pin [get_nets [[$pin getNet] getName]] [get_pins [$inst getName]/SI]
+      connect_pin [get_nets [$net getName]] [get_pins [$inst getName]/SI]
+    }
+    set net [[$inst findITerm QN] getNet]
+  }
+  set tail [lindex $tails $chain]
+  set tail_name "[[$tail getInst] getName]/A"
+  if {[$tail getNet] ne $net} {
+    disconnect_pin [get_nets [[$tail getNet] getName]] [get_pins $tail_name]
+    connect_pin [get_nets [$net getName]] [get_pins $tail_name]
+  }
+  lappend new_lengths [expr {[llength $order] + ($chain == 0 ? [dict size $register_set] : 0)}]
+  incr hops_after [leaf_hops $order]
+}
+
+# Buffers left without a load
+set removed 0
+set deleted {}
+set again 1
+while {$again} {
+  set again 0
+  foreach buffer [lsort -unique $old_buffers] {
+    if {[dict exists $deleted $buffer]} continue
+    set output [$buffer findITerm Y]
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+    set name [$buffer getName]
+    dict set deleted $buffer 1
+    delete_instance [get_cells $name]
+    if {$net ne "NULL"} {
+      delete_net [get_nets [$net getName]]
+    }
+    incr removed
+    set again 1
+  }
+}
+
+# Checks on the new chains
+for {set chain 0} {$chain < 16} {incr chain} {
+  lassign [chain_from [lindex $heads $chain]] flops passed
+  set expected [expr {[lindex $new_lengths $chain] - ($chain == 0 ? [dict size $register_set] : 0)}]
+  if {[llength $flops] != $expected} {
+    error "scan chain $chain traces [llength $flops] core flops after stitching, [lindex $new_lengths $chain] expected"
+  }
+  if {[llength $passed]} {
+    error "scan chain $chain still passes [llength $passed] buffers"
+  }
+  if {[dict exists $first_stages [lindex $flops end]]} {
+    error "scan chain $chain ends on a synchronizer's first stage"
+  }
+  if {[driver_of [[lindex $tails $chain] getNet]] ne [[lindex $flops end] findITerm QN]} {
+    error "scan_out\[$chain\] is not driven from the last flop of its chain"
+  }
+}
+set spread [expr {[tcl::mathfunc::max {*}$new_lengths] - [tcl::mathfunc::min {*}$new_lengths]}]
+if {$spread > 10} {
+  error "scan chains differ by $spread flops: $new_lengths"
+}
+puts "scan chains along the tree: lengths $new_lengths"
+puts "scan shift steps between clock leaves: $hops_before before, $hops_after after; $removed buffers of the old steps deleted"
 
 # PORT BUDGETS FROM THE TREE
 # The port delays count from the mean clock arrival, which exists only once the tree is built.
@@ -675,14 +804,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# TIMING REPAIR
-# Legalizing some 10,000 hold buffers moved hold at FF from +10 ps to -32.7 ps in the first run of this
-# stage, so hold is repaired a second time on the legal placement.
+# SETUP REPAIR
+# Hold waits until the port register passes below have finished editing the tree. In signoff_8 hold was
+# repaired here and again inside each pass, and a leaf of fill port registers that a pass then moved up
+# the tree kept hold buffers for a lateness it no longer had: 1,207 buffers on 255 fill_tdata endpoints
+# with 30 to 50 ps of hold slack left at extraction (runs/hold_2.rst).
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
-detailed_placement
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 
 # PORT REGISTER BALANCE
@@ -783,7 +910,6 @@ proc balance_port_registers {round threshold} {
 proc repair_and_route_clocks {} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin 10 -verbose
   detailed_placement
   optimize_mirroring
   check_placement -verbose
@@ -804,6 +930,23 @@ report_port_registers "after the first pass, on global routes"
 balance_port_registers 2 36.0
 repair_and_route_clocks
 report_port_registers "at the tree, on global routes"
+
+# HOLD REPAIR
+# Hold is repaired to zero slack on the placement estimate, with no margin: the global route stage repairs
+# again on its own routes, and a buffer added here for an estimate that routing then improves stays for
+# good. Legalizing the buffers moves cells, so a second pass repairs on the legal placement. Repair uses
+# one master a run, the one with the most delay for its area, which is HB4xp67 (about 31 ps at FF in
+# 0.102 um2, against 13 ps in 0.073 um2 for a BUFx2); misses here reach 80 ps.
+set hold_buffers {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+estimate_parasitics -placement
+repair_hold 0 $hold_buffers
+detailed_placement
+estimate_parasitics -placement
+repair_hold 0 $hold_buffers
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
 
 # REPORTS AT SS AND FF
 estimate_parasitics -placement

@@ -59,7 +59,9 @@ report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # REPAIR ON EXTRACTED WIRES
-# Extraction here matches sign-off's, so the margins only cover the nets that the ECO routes anew.
+# Extraction here matches sign-off's, so the margins only cover the nets that the ECO routes anew. On
+# signoff_8 the detailed route stage's extraction and sign-off's differed by at most 0.8 ps of hold on
+# endpoints that the ECO left alone (runs/hold_2.rst), and the 4 ps of hold margin covers the rerouted nets.
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -127,7 +129,8 @@ puts "ECO: [llength $slow_clock_pins] register clock pins over 70 ps at SS"
 
 repair_design -slew_margin 5
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 4 -verbose
+# The two smaller hold buffers, as in the global route stage.
+repair_hold 4 {HB1xp67 HB2xp67}
 
 # LEGALIZE NEW AND RESIZED CELLS
 # Every other cell is locked, so only new and resized cells move. A new cell that abuts a routed cell can

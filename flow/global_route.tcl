@@ -98,13 +98,21 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # FF by up to 20 ps, so a second round repairs what the first one left.
 # The margins cover the difference between these estimates and extraction (doc/spec.rst, Closure
 # margins). Setup: ten input paths from treq_ready passed here at +0.08 ps and missed by 44.3 ps in
-# runs/signoff_2.rst. Hold: extraction read up to 14.2 ps less at SS and 16.1 ps less at FF than these
-# estimates on the same endpoints of runs/signoff_3.rst. Slew: extraction read up to 20% more.
+# runs/signoff_2.rst. Hold: of the 14,350 endpoints of signoff_8 under 40 ps here that no later stage
+# repaired, extraction read 280 more than 12 ps and 52 more than 15 ps below these estimates at FF, most
+# of them blend registers (runs/hold_2.rst). The margin stays at 15 ps, since at 12 ps five times as many
+# endpoints of that sample would miss at extraction and fall to the ECO stage, whose reroute is the weak
+# point of closure. Slew: extraction read up to 20% more.
+# Hold repair takes the two smaller hold buffers here. Repair uses one master a run, the one with the
+# most delay for its area, which would be HB4xp67. The misses left here are mostly under the margin's
+# 15 ps, and one HB2xp67 (about 17 ps at FF in 0.073 um2) covers such a miss in less area than an HB4xp67
+# (0.102 um2). With all four allowed on the tree stage's database of runs/hold_2.rst, this stage put in
+# 1,421 HB4xp67 for hold.
 for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
   repair_design -slew_margin 20
   repair_timing -setup -setup_margin 25 -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin 15 -verbose
+  repair_hold 15 {HB1xp67 HB2xp67}
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/9_congestion_repair_$round.rpt
   estimate_parasitics -global_routing
