@@ -536,6 +536,10 @@ proc report_port_registers {label} {
 # old steps are deleted.
 proc is_buffer_inst {inst} {
   set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+  return [expr {$cell ne "" && [get_property $cell is_buffer]}]
+}
+proc is_repeater_inst {inst} {
+  set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
   return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
 }
 # The next flop of a chain and the buffers passed on the way to its SI.
@@ -679,7 +683,7 @@ proc walk_tree {net} {
       }
     } elseif {[string match ICG* $master] && [[$pin getMTerm] getName] eq "CLK"} {
       lappend children $inst
-    } elseif {[is_buffer_inst $inst]} {
+    } elseif {[is_repeater_inst $inst]} {
       lappend children $inst
     }
   }
