@@ -1,27 +1,41 @@
 # MUTANT PROOFS
-# Each proof shows that a surviving mutant leaves every port as it is. The overrun run lets the sequencer
-# commit one beat more than the FIFO holds, and must fail on the entry check.
+# Each proof shows that a surviving mutant leaves every port as it is. Each bad-input run must fail
+# on the named assertion: the overrun run lets the sequencer commit one beat more than the FIFO holds,
+# and the line runs let the mutated line write in reset. Every run goes ahead when an earlier one fails, and the target fails at the end if any did.
 SBY ?= sby
 PROOFS ?= build/proofs
 
 define proof_passes
 	rm -rf $(PROOFS)/$(2)
-	$(SBY) -f -d $(PROOFS)/$(2) tests/formal/$(1)/$(2).sby > $(PROOFS)/$(2).log 2>&1 || { tail -20 $(PROOFS)/$(2).log; false; }
-	grep "summary: successful proof\|DONE" $(PROOFS)/$(2).log
-	grep -q "DONE (PASS, rc=0)" $(PROOFS)/$(2).log
+	if $(SBY) -f -d $(PROOFS)/$(2) tests/formal/$(1)/$(2).sby > $(PROOFS)/$(2).log 2>&1 && grep -q "DONE (PASS, rc=0)" $(PROOFS)/$(2).log; then \
+	  grep "summary: successful proof\|DONE" $(PROOFS)/$(2).log; \
+	else \
+	  tail -20 $(PROOFS)/$(2).log; \
+	  echo "$(2): not proved" >> $(PROOFS)/missed; \
+	fi
 endef
 
 define proof_fails
 	rm -rf $(PROOFS)/$(2)
-	$(SBY) -f -d $(PROOFS)/$(2) tests/formal/$(1)/$(2).sby > $(PROOFS)/$(2).log 2>&1; test $$? -eq 2 || { tail -20 $(PROOFS)/$(2).log; false; }
-	grep "summary: .*failed assertion\|DONE" $(PROOFS)/$(2).log
-	grep -q "failed assertion .* at $(3):" $(PROOFS)/$(2).log
+	$(SBY) -f -d $(PROOFS)/$(2) tests/formal/$(1)/$(2).sby > $(PROOFS)/$(2).log 2>&1; \
+	if [ $$? -eq 2 ] && grep -q "failed assertion .*$(3)" $(PROOFS)/$(2).log; then \
+	  grep "summary: .*failed assertion\|DONE" $(PROOFS)/$(2).log; \
+	else \
+	  tail -20 $(PROOFS)/$(2).log; \
+	  echo "$(2): did not fail on $(3)" >> $(PROOFS)/missed; \
+	fi
 endef
 
 mutant-proofs:
 	mkdir -p $(PROOFS)
+	rm -f $(PROOFS)/missed
 	$(call proof_passes,fill_verdict,fill_verdict)
 	$(call proof_passes,fifo_entry_clock,fifo_entry_clock)
-	$(call proof_fails,fifo_entry_clock,fifo_entry_clock_overrun,entry_check.sv)
+	$(call proof_fails,fifo_entry_clock,fifo_entry_clock_overrun,entry_check.sv:)
+	$(call proof_passes,history_line_write_gate,history_line_write_gate)
+	$(call proof_fails,history_line_write_gate,history_line_write_gate_fault,read_data_equal)
+	$(call proof_passes,current_line_write_gate,current_line_write_gate)
+	$(call proof_fails,current_line_write_gate,current_line_write_gate_fault,read_data_equal)
+	if [ -s $(PROOFS)/missed ]; then cat $(PROOFS)/missed; false; fi
 
 .PHONY: mutant-proofs
