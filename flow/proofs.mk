@@ -1,7 +1,8 @@
 # MUTANT PROOFS
 # Each proof shows that a surviving mutant leaves every port as it is. Each bad-input run must fail
 # on the named assertion: the overrun run lets the sequencer commit one beat more than the FIFO holds,
-# and the line runs let the mutated line write in reset. Every run goes ahead when an earlier one fails, and the target fails at the end if any did.
+# the line runs let the mutated line write in reset, and the short reset run ends a reset after one
+# edge. Every run goes ahead when an earlier one fails, and the target fails at the end if any did.
 SBY ?= sby
 PROOFS ?= build/proofs
 
@@ -36,6 +37,9 @@ mutant-proofs:
 	$(call proof_fails,history_line_write_gate,history_line_write_gate_fault,read_data_equal)
 	$(call proof_passes,current_line_write_gate,current_line_write_gate)
 	$(call proof_fails,current_line_write_gate,current_line_write_gate_fault,read_data_equal)
+	$(call proof_passes,fifo_entry_reset,fifo_entry_reset_outside_reset)
+	$(call proof_fails,fifo_entry_reset,fifo_entry_reset_short_reset,head_data_equal)
+	$(call proof_passes,fifo_entry_reset,fifo_entry_reset)
 	if [ -s $(PROOFS)/missed ]; then cat $(PROOFS)/missed; false; fi
 
 .PHONY: mutant-proofs
