@@ -89,15 +89,22 @@ early: $(BUILD)/7_place.odb
 model-test:
 	$(PYTHON) -m pytest -q model
 
+# Each step runs even when an earlier one fails, so that one failure hides no other, and the target
+# fails if any of them did. The early run and the floorplan check need the placement.
 test:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(THREADS)
-	$(MAKE) model-test
-	$(MAKE) align-nets-test
-	$(MAKE) hold-cells-test
-	$(MAKE) mutant-proofs
-	$(MAKE) place
-	$(MAKE) early
-	$(MAKE) check-floorplan
+	status=0; \
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(THREADS) || status=1; \
+	$(MAKE) model-test || status=1; \
+	$(MAKE) align-nets-test || status=1; \
+	$(MAKE) hold-cells-test || status=1; \
+	$(MAKE) mutant-proofs || status=1; \
+	if $(MAKE) place; then \
+	  $(MAKE) early || status=1; \
+	  $(MAKE) check-floorplan || status=1; \
+	else \
+	  status=1; \
+	fi; \
+	exit $$status
 
 # SIGN-OFF
 # Every stage to GDS and the hand-off views, the full signoff run (its figures written to
