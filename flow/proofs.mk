@@ -1,8 +1,15 @@
 # MUTANT PROOFS
 # Each proof shows that a surviving mutant leaves every port as it is. Each bad-input run must fail
 # on the named assertion: the overrun run lets the sequencer commit one beat more than the FIFO holds,
-# the line runs let the mutated line write in reset, and the short reset run ends a reset after one
-# edge. Every run goes ahead when an earlier one fails, and the target fails at the end if any did.
+# the line runs let the mutated line write in reset, the short reset run ends a reset after one edge,
+# the lost write run also drops entry 3's push term, and the valid difference runs let the two copies
+# differ in a valid window or beat. Every run goes ahead when an earlier one fails, and the target
+# fails at the end if any did.
+#
+# Survivor 2 is taken stage by stage from the FIFO head to the ports. The window proof covers the FIFO,
+# current input and line buffer, and the compare, blend and output proofs one stage each. The proof
+# of every FIFO output in every cycle must fail on head_data. That difference stays where the valid
+# flags are low, so the stage proofs show that it never reaches a port.
 SBY ?= sby
 PROOFS ?= build/proofs
 
@@ -39,7 +46,15 @@ mutant-proofs:
 	$(call proof_fails,current_line_write_gate,current_line_write_gate_fault,read_data_equal)
 	$(call proof_passes,fifo_entry_reset,fifo_entry_reset_outside_reset)
 	$(call proof_fails,fifo_entry_reset,fifo_entry_reset_short_reset,head_data_equal)
-	$(call proof_passes,fifo_entry_reset,fifo_entry_reset)
+	$(call proof_passes,fifo_entry_reset,fifo_entry_reset_window)
+	$(call proof_fails,fifo_entry_reset,fifo_entry_reset_window_lost_write,live_entry_equal)
+	$(call proof_passes,fifo_entry_reset,fifo_entry_reset_compare)
+	$(call proof_fails,fifo_entry_reset,fifo_entry_reset_compare_valid_difference,compare_first_history_equal)
+	$(call proof_passes,fifo_entry_reset,fifo_entry_reset_blend)
+	$(call proof_fails,fifo_entry_reset,fifo_entry_reset_blend_valid_difference,blend_index_equal)
+	$(call proof_passes,fifo_entry_reset,fifo_entry_reset_output)
+	$(call proof_fails,fifo_entry_reset,fifo_entry_reset_output_valid_difference,output_equal)
+	$(call proof_fails,fifo_entry_reset,fifo_entry_reset,head_data_equal)
 	if [ -s $(PROOFS)/missed ]; then cat $(PROOFS)/missed; false; fi
 
 .PHONY: mutant-proofs
