@@ -122,16 +122,80 @@ enters the pipeline. Whether it reaches ``disp_tdata`` or ``hist_tdata`` was nei
 simulated.
 
 ``make mutant-proofs`` now runs every proof and bad-input run and fails at the end if any missed. It
-took 3 min 6 s on c8b0e57 and fails on ``fifo_entry_reset`` alone. So that this listed miss does not
-stop CI before the placement, ``make test`` now runs every step and fails at the end if any failed.
+took 3 min 6 s on c8b0e57 and failed on ``fifo_entry_reset`` alone, before the proofs of the next
+section. So that this listed miss does not stop CI before the placement, ``make test`` now runs every
+step and fails at the end if any failed.
+
+Survivor 2 beyond the FIFO
+--------------------------
+
+The FIFO's head is read only by the current input stage, so we followed ``head_data`` from there to
+the ports. Each proof holds the original and a copy side by side on the same inputs, with one core
+reset for every stage as in ``sru``, ``scan_en`` at 0 and the settings as free inputs. No minimum
+reset length is assumed, so a reset of one edge is covered too. Each proof is by k-induction to
+depth 4 with yices. It asserts the stage's control equal in every cycle and its history data equal
+wherever the stage's valid flag is high. Each later stage assumes of its inputs what the stage before
+it asserts of its outputs, so together they cover the path from the FIFO to the ports.
+
+============================ ==================================================================== ======= ==========
+Proof                        Boundary                                                             Verdict Time
+============================ ==================================================================== ======= ==========
+``fifo_entry_reset_window``  FIFO, current input and line buffer (line macros cut), to the window proved  26 s
+``fifo_entry_reset_compare`` compare stage, windows differing only where ``window_valid`` is low  proved  16 s
+``fifo_entry_reset_blend``   blend stage, results differing only where ``compare_valid`` is low   proved  6 min 18 s
+``fifo_entry_reset_output``  output stage, beats differing only where ``beat_valid`` is low       proved  5 s
+============================ ==================================================================== ======= ==========
+
+The window proof shows where the difference goes. It is born at a reset edge in ``head_data`` with
+``head_valid`` low and with no stripe, flush or drain under way. The item register loads it at the
+next reset or advance edge with ``item_valid`` low. It then moves down the transport and capture
+registers with their valid flags low, so no line macro write takes it. In a reset of five or six
+edges it reaches the window's centre and left columns. There ``centre_output_row`` is low, and the
+first item to enter the window after the reset opens a stripe, so no window with ``window_valid``
+high reads it. The line macros are cut, and both copies read the same free data. This is sound
+because the proof also asserts equal read and write enables and addresses, and equal write data
+wherever the write enable is high. The compare and blend stages load every register of a stage at
+once with its valid flag. The output FIFO is written only with valid beats, so every port of the
+output stage is equal in every cycle. ``advance`` is a free input of the window, compare and blend
+proofs, and the output proof shows it equal.
+
+The blend proof is the slow one. We first ran the whole path from the FIFO to the ports as one proof,
+and its induction step was still open after 30 min, so we stopped it and split the path by stage. A
+trial with the blend's invariants up to its second stage alone took 2 min 13 s, so most of the time
+goes to the step into the carry-save product.
+
+============================================= =========================================== =========================================
+Bad-input run                                 Bad input                                   Result
+============================================= =========================================== =========================================
+``fifo_entry_reset_window_lost_write``        the mutant also drops entry 3's push term   ``live_entry_equal`` at step 9
+``fifo_entry_reset_compare_valid_difference`` the windows also differ where valid is high ``compare_first_history_equal`` at step 3
+``fifo_entry_reset_blend_valid_difference``   the results also differ where valid is high ``blend_index_equal`` at step 3
+``fifo_entry_reset_output_valid_difference``  the beats also differ where valid is high   ``output_equal`` at step 3
+============================================= =========================================== =========================================
+
+The run lines read::
+
+    SBY 23:18:36 [build/proofs/fifo_entry_reset_window] summary: successful proof by k-induction.
+    SBY 23:25:29 [build/proofs/fifo_entry_reset_blend] summary: successful proof by k-induction.
+    SBY 23:25:37 [build/proofs/fifo_entry_reset_output] summary: successful proof by k-induction.
+    SBY 23:25:46 [build/proofs/fifo_entry_reset] summary:   failed assertion
+      fifo_entry_reset_harness.head_data_equal at fifo_entry_reset_harness.sv:83.7-83.73 step 13
+
+``make mutant-proofs`` now runs these proofs and bad-input runs. It runs ``fifo_entry_reset`` as a
+proof that must fail on ``head_data_equal``, the difference that the stage proofs show never reaching
+a port. The target passes as a whole in 9 min 51 s on 2bce551, against 3 min 6 s on c8b0e57, so
+``make test`` takes about 7 min longer. By these proofs, survivor 2 leaves every port of ``sru`` as
+it is.
 
 Not run or not changed
 ----------------------
 
-- Sign-off counts none of these proofs, so the mutation check stays at 23 of 30.
+- Sign-off counts none of these proofs, so the mutation check stays at 23 of 30. Survivor 2 is now
+  proved port-equivalent by our own proofs, which sign-off does not read.
 - Survivors 8 and 27 still rest on reasoning (``runs/mutants_3.rst``), and the two survivors of the
   control draw, 96 and 107, were not examined, since that draw passes at 18 of 20.
-- The proofs are per module, with free inputs except for the environment stated above. No proof
-  covers ``sru`` as a whole.
+- The proofs are per module or per stage, with free inputs except for the environment stated above.
+  No single proof covers ``sru`` as a whole. The proofs of survivor 2 hold ``scan_en`` at 0, leave the
+  settings free and cut the line macros.
 - No flow stage and no full sign-off run was made. The table of runs keeps no row for mutant runs, as
   before.
