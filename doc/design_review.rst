@@ -265,7 +265,18 @@ Findings
      - None in the design, since no port shows them. The RTL asserts those rules (specification,
        Verification), and each assertion fails on its survivor written into the RTL by hand, but
        sign-off's mutant runs simulate the netlist that Yosys writes from the RTL read without
-       assertions, so they cannot count. The other two are proved to change no output. The count
-       stays open in `signoff/pending`
-     - `runs/mutants_2.rst`, `runs/mutants_3.rst`, `runs/assertions_1.rst`, `make mutant-proofs`,
-       sign-off `mutants`
+       assertions, so they cannot count. Five survivors are proved by k-induction to change no port
+       (1, 2, 12, 15 and 19) and two rest on reasoning (8 and 27). The count stays open in
+       `signoff/pending`
+     - `runs/mutants_2.rst`, `runs/mutants_3.rst`, `runs/assertions_1.rst`, `runs/mutants_4.rst`,
+       `make mutant-proofs`, sign-off `mutants`
+   * - A14
+     - In `signoff_8` 8,796 of the 61,641 placed cells (641 um2 of 8,568) are hold buffers, all
+       `BUFx2`. Traced to their paths, most repaired endpoints keep 24 to 40 ps of hold slack at
+       extraction: the clock tree stage repaired hold before its port register passes moved leaves,
+       scan steps crossed 1,413 leaf boundaries, and the don't-use list barred the kit's hold buffers
+     - medium
+     - Hold is repaired once after the tree's last edit, the chains are stitched again along the
+       tree, and hold repair alone takes the hold buffers (specification, Hold buffers). Hold cells
+       are held to 4,000 and 320 um2
+     - `runs/hold_2.rst`, `make hold-cells`

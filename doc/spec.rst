@@ -425,15 +425,16 @@ Margins before routing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Repair at global route works on estimated wires. The margins follow from the differences between the
-global route estimates and sign-off's extraction on the same endpoints and pins of `signoff_3`:
+global route estimates and sign-off's extraction on the same endpoints and pins of `signoff_3`, and
+for hold of `signoff_8` on the endpoints that no later stage repaired (`runs/hold_2.rst`):
 
 =============== ===================================== ============= ==================
 Check           Estimate against extraction           Margin         Stage
 =============== ===================================== ============= ==================
 Setup at SS     up to 44.3 ps worse (`signoff_2`)     25 ps          global route
-Hold at FF      up to 16.1 ps worse, 12.3 ps at the    15 ps          global route
-                99.9th percentile of 4,604 endpoints
-Hold at SS      up to 14.2 ps worse                    15 ps          global route
+Hold at FF      up to 20.2 ps worse, 52 of 14,350      15 ps          global route
+                endpoints over 15 ps (`signoff_8`)
+Hold at SS      up to 21.6 ps worse (`signoff_8`)      15 ps          global route
 Slew            up to 20% higher                       20%            global route
 =============== ===================================== ============= ==================
 
@@ -473,19 +474,34 @@ net, and not count on the ECO stage.
 Hold buffers
 ~~~~~~~~~~~~
 
-Hold repair inserted 9,191 of the 61,564 cells of `signoff_3` and 10,231 of the 62,668 of
-`signoff_4`, where the global route margin rose from 8 to 15 ps (92 um2 more cell area). Traced
-through the netlists of `signoff_4`, 2,266 of those buffer chains end on an SI pin, 1,780 on a D pin,
-and about 6,000 feed a logic gate on the way to a register. A shift step joins one flop's QN to the
-next flop's SI with no logic between. At FF the SDFHx1 gives about 27 ps from clock to QN and asks
-about -4 ps of hold on SI, against 8 ps of hold uncertainty and 5% derates on the clock paths below
-the two flops' common buffer, so a step between leaves of different branches needs 10 to 40 ps more.
-The other chains were not traced to their paths' registers. Reordering chains across leaves by arrival, a delay cell in place of buffer chains, and
-useful skew on the short paths would cut their number; that is later work. The flow's don't-use list
-also bars the kit's hold buffers (`HB1xp67` to `HB4xp67`, named `*xp*`): allowed in the clock tree and
-global route stages on `signoff_7`'s placement, they halved the hold buffers at global route (4,102
-`HB4xp67` against 8,777 `BUFx2`, 3.7% less cell area) with setup and hold a little better there
-(`runs/hold_1.rst`); the flow takes them in only after a full run shows extraction and sign-off agree.
+In `signoff_8` hold repair left 8,796 `BUFx2` (641 um2), one cell in seven. `make hold-cells` traces
+each hold cell to the worst hold path through it and classes the path (`runs/hold_2.rst`). Scan steps
+took 2,048 of those cells, register-to-register paths without logic 2,401, paths through logic 2,146,
+input ports 1,624 and the SRAM pins 577, and hold bound at FF for all but 154 cells. Most repaired
+endpoints kept 24 to 40 ps of hold slack at extraction, against margins of 10 and 15 ps, because the
+clock tree stage repaired hold before its port register passes moved leaves up the tree or delayed
+them, and because a scan step between leaves of different branches pays the 5% derates on the clock
+paths below their common buffer. The estimates themselves were not pessimistic on the median.
+
+The flow now works on those causes:
+
+* The clock tree stage repairs hold once, after the tree's last edit, to zero slack on the placement
+  estimate. The global route stage repairs again with its 15 ps margin, and the ECO stage with 4 ps
+  on extraction (Margins before routing).
+* After the tree is built, the core flops are stitched again along a depth-first walk of it (see
+  Clocks and resets). On `signoff_8`'s placement, 978 shift steps cross between leaves, against 1,413.
+* Repair takes the kit's LVT hold buffers, and only during hold repair, so that no other repair uses a
+  slow buffer as a repeater. Repair uses the one master with the most delay for its area. At the tree,
+  where misses reach 80 ps, that is `HB4xp67` (about 31 ps at FF in 0.102 um2, against 13 ps in
+  0.073 um2 for a `BUFx2`). After global route most misses are under 15 ps, so those stages offer
+  only `HB1xp67` and `HB2xp67`, and one `HB2xp67` (about 17 ps, 0.073 um2) covers a miss there.
+  Their SLVT copies stay barred.
+
+Judged at global route on `signoff_8`'s placement, the hold cells came to 3,272 (1,656 `HB4xp67` and
+1,616 `HB2xp67`, 286.8 um2) against 8,777, with setup at +36.0 ps and no overflow (`runs/hold_2.rst`).
+Left as they are: the input port registers arrive up to 60 ps after the port budget's reference once
+the derates are counted, and the blend registers' hold reads up to 20 ps worse at extraction than at
+global route.
 
 Alignment selects
 ~~~~~~~~~~~~~~~~~
