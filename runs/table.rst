@@ -12,7 +12,8 @@ ECO stage that was never committed, and its slack comes from the stage's own ext
 the ECO stage of f7aca0c on a copy of ``signoff_6``'s build, and ``signoff_7`` is a fresh clone.
 ``hold_1`` ran the clock tree and global route stages again on a copy of ``signoff_7``'s build with a
 change that is not in the flow. ``signoff_8`` is a fresh clone of e665a12 on another machine, with the same
-stage inputs as ``signoff_7``. ``assertions_1`` ran synthesis alone, and its area is that of the
+stage inputs as ``signoff_7``. The ``hold_2`` trials ran the clock tree and global route stages of
+f920ae3's flow, in earlier versions that the record describes, on ``signoff_8``'s placement. ``assertions_1`` ran synthesis alone, and its area is that of the
 synthesized standard cells.
 
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
@@ -72,4 +73,7 @@ Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps)
 ``signoff_8`` global route   e665a12 global route    28.5     0        9.5       0        n/a   n/a
 ``signoff_8`` (extracted)    e665a12 sign-off        34.7     0        4.1       0        0     8,568
 ``assertions_1``             b378b1b synthesis       n/a      n/a      n/a       n/a      n/a   6,809
+``hold_2`` trial 1 tree      trial   clock tree      7.7      0        0.0       n/a      n/a   7,993
+``hold_2`` trial 1 route     trial   global route    34.7     0        7.9       0        n/a   8,155
+``hold_2`` trial 2 route     trial   global route    36.0     0        10.2      0        n/a   8,124
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
