@@ -592,6 +592,13 @@ foreach cell [all_registers -clock reg_clk -cells] {
   dict set register_set [sta::sta_to_db_inst $cell] 1
 }
 
+set register_scan_flops 0
+foreach inst [dict keys $register_set] {
+  if {[string match "SDF*" [[$inst getMaster] getName]]} {
+    incr register_scan_flops
+  }
+}
+
 # Synchronizer first stages: flops fed from the other clock
 set first_stages {}
 foreach inst [dict keys $register_set] {
@@ -646,7 +653,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   lappend heads $head
   lappend tails $tail
   lappend old_buffers {*}$passed
-  lappend old_lengths [expr {[llength $flops] + ($chain == 0 ? [dict size $register_set] : 0)}]
+  lappend old_lengths [expr {[llength $flops] + ($chain == 0 ? $register_scan_flops : 0)}]
   incr hops_before [leaf_hops $flops]
 }
 
@@ -721,7 +728,7 @@ set hops_after 0
 for {set chain 0} {$chain < 16} {incr chain} {
   set length [lindex $old_lengths $chain]
   if {$chain == 0} {
-    set length [expr {$length - [dict size $register_set]}]
+    set length [expr {$length - $register_scan_flops}]
   }
   if {$chain == 15} {
     set length [expr {[llength $walk_order] - $start}]
@@ -747,7 +754,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     disconnect_pin [get_nets [[$tail getNet] getName]] [get_pins $tail_name]
     connect_pin [get_nets [$net getName]] [get_pins $tail_name]
   }
-  lappend new_lengths [expr {[llength $order] + ($chain == 0 ? [dict size $register_set] : 0)}]
+  lappend new_lengths [expr {[llength $order] + ($chain == 0 ? $register_scan_flops : 0)}]
   incr hops_after [leaf_hops $order]
 }
 
@@ -776,7 +783,7 @@ while {$again} {
 # Checks on the new chains
 for {set chain 0} {$chain < 16} {incr chain} {
   lassign [chain_from [lindex $heads $chain]] flops passed
-  set expected [expr {[lindex $new_lengths $chain] - ($chain == 0 ? [dict size $register_set] : 0)}]
+  set expected [expr {[lindex $new_lengths $chain] - ($chain == 0 ? $register_scan_flops : 0)}]
   if {[llength $flops] != $expected} {
     error "scan chain $chain traces [llength $flops] core flops after stitching, [lindex $new_lengths $chain] expected"
   }
