@@ -13,7 +13,8 @@ the ECO stage of f7aca0c on a copy of ``signoff_6``'s build, and ``signoff_7`` i
 ``hold_1`` ran the clock tree and global route stages again on a copy of ``signoff_7``'s build with a
 change that is not in the flow. ``signoff_8`` is a fresh clone of e665a12 on another machine, with the same
 stage inputs as ``signoff_7``. The ``hold_2`` trials ran the clock tree and global route stages of
-f920ae3's flow, in earlier versions that the record describes, on ``signoff_8``'s placement. ``assertions_1`` ran synthesis alone, and its area is that of the
+f920ae3's flow, in earlier versions that the record describes, on ``signoff_8``'s placement, and
+``hold_3`` carried trial 2's database through routing and sign-off. ``assertions_1`` ran synthesis alone, and its area is that of the
 synthesized standard cells.
 
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
@@ -76,4 +77,5 @@ Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps)
 ``hold_2`` trial 1 tree      trial   clock tree      7.7      0        0.0       n/a      n/a   7,993
 ``hold_2`` trial 1 route     trial   global route    34.7     0        7.9       0        n/a   8,155
 ``hold_2`` trial 2 route     trial   global route    36.0     0        10.2      0        n/a   8,124
+``hold_3`` (extracted)       trial   sign-off        45.9     0        4.1       0        0     8,124
 ============================ ======= =============== ======== ======== ========= ======== ===== ============

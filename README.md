@@ -16,10 +16,24 @@ of logic, M6 (cyan) carrying their nets over the pairs, and the line macros in t
 
 ## Status
 
-**Release 1.1 is not signed off.** Release 1.1 is tag `v1.1`, commit e665a12, the build of the
-closure run `signoff_8` (`runs/release_2.rst`). `signoff run --release` on that build gives SIGNOFF
-FAIL on the mutant count alone, since the release bars allow no open item. Release 1.0 (tag `v1.0`,
-`runs/release_1.rst`) failed on a hold miss and on mutants.
+**Release 1.1 is the release, and it is not signed off.** Release 1.1 is commit e665a12, the build
+of the closure run `signoff_8` (`runs/release_2.rst`). `signoff run --release` on that build gives
+SIGNOFF FAIL on the mutant count alone, since the release bars allow no open item. Release 1.0 (commit
+f31d64d, `runs/release_1.rst`) failed on a hold miss and on mutants.
+
+Since release 1.1 the flow repairs hold at its causes (`runs/hold_2.rst`), the RTL asserts four
+internal rules of the specification with the synthesized netlist unchanged (`runs/assertions_1.rst`),
+and five of the seven surviving mutants are proved to change no port (`runs/mutants_4.rst`). The new
+flow was judged at global route on `signoff_8`'s placement, with 3,272 hold cells in 286.8 um2
+against 8,777 in 639.8 and setup at +36.0 ps, and then carried through routing and sign-off in a
+trial on that database (`runs/hold_3.rst`). The trial met the hold cell target (3,273 cells,
+286.9 um2), setup (+45.9 ps at SS), hold (+4.1 ps) and power (71.25 mW against 72.21), and missed two
+targets that `signoff_8` met: port register skew (49.7 ps against 44.45, one display leaf loaded by the
+leaves that the tree stage's second pass moved) and the alignment network (2.61 on the select net
+`net3178`, which serves loads on both sides of a tile pair). Repeating the tree stage's port register
+pass did not converge (41.8, 43.6 and 42.8 ps on global routes), and neither miss is mended yet. No
+fresh-clone `make signoff` has run on the new flow, so release 1.2 waits for one, and the figures below
+are still those of `signoff_8`.
 
 The closure run `signoff_8` (`runs/signoff_8.rst`) is one uninterrupted `make signoff` from a fresh
 clone of commit e665a12 with an empty `build/`: every stage from synthesis to the hand-off views, the
@@ -31,18 +45,18 @@ simulation and crossings. Every one of the project's own checks passes. One item
 `signoff/pending` with its figures:
 
 - mutants: 23 of 30 caught against 26 (18 of 20 in control logic, which passes), the best figure after
-  four approaches (`runs/mutants_2.rst`, `runs/mutants_3.rst`): every bench test type with seeds 1 to
-  12 on each survivor (768 runs, none caught), a bench check of STATUS.IDLE on every read (it caught
-  mutant 20 and an RTL miss), k-induction proofs, and assertions of the specification's internal
-  rules. The assertions fail on five of the survivors written into the RTL by hand, but sign-off's
-  mutant runs simulate the netlist that Yosys writes from the RTL read without assertions, so they
-  cannot count. What limits the count: the seven survivors leave every port unchanged (a fill-verdict
-  term, a pending-entry term, two reset terms of enables, two register-file write clock gates held
-  open and a falling-edge clock on a FIFO entry), two of them proved so by k-induction (`make
-  mutant-proofs`), and the bench sees only the ports.
+  five approaches (`runs/mutants_2.rst`, `runs/mutants_3.rst`, `runs/mutants_4.rst`): every bench test
+  type with seeds 1 to 12 on each survivor (768 runs, none caught), a bench check of STATUS.IDLE on
+  every read (it caught mutant 20 and an RTL miss), k-induction proofs, assertions of the
+  specification's internal rules, and a run with sign-off's `patience` setting, which changed no
+  verdict. The assertions now stand in the RTL and fail on five of the survivors written in by hand,
+  but sign-off's mutant runs simulate the netlist that Yosys writes without them, so they cannot count.
+  What limits the count: the seven survivors leave every port unchanged, five of them proved so by
+  k-induction (`make mutant-proofs`) and two by reasoning, and the bench sees only the ports.
 
 Nothing is signed off, since sign-off gives SIGNOFF OPEN and only SIGNOFF PASS signs the design off.
-The build meets every target of the table below except the mutant count.
+The build meets every target of the table below except the mutant count and the hold cell target of
+the hold repair work, which `signoff_8` predates.
 
 The alignment network's bound took four changes: Prim-Dijkstra trees for the selects (`signoff_4`: 5
 of its 20 longest nets over 1.5, worst 3.10), select registers per half pixel and pair (`signoff_5`: 3
@@ -82,6 +96,7 @@ this file are those of `signoff_8`.
 | Scan chains | 16, balanced within 10 flops | 16 of 610 to 611 flops, reg_clk flops ahead of the lockup latch | own checks, `signoff_8` |
 | Floorplan, pins, layers, macro tracks | as specified | 42 of 42 floorplan checks pass | `signoff_8` |
 | Planned size | about 48,000 cells | 51,729 at synthesis, 48,218 logic cells routed, 61,641 placed cells with 8,796 hold buffers | `signoff_8` |
+| Hold cells (own target) | at most 4,000 and 320 um2 | 8,796 `BUFx2`, 641.2 um2 (not met) | `make hold-cells` on `signoff_8`, `runs/hold_2.rst` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30, 18 of 20 | `signoff_8` |
 | Line and branch coverage | 90% | 100% lines, 100% branches | `signoff_8` |
 | Equivalence, gate simulation, crossings, structure | pass | pass | `signoff_8` |
