@@ -499,6 +499,9 @@ The flow now works on those causes:
 
 Judged at global route on `signoff_8`'s placement, the hold cells came to 3,272 (1,656 `HB4xp67` and
 1,616 `HB2xp67`, 286.8 um2) against 8,777, with setup at +36.0 ps and no overflow (`runs/hold_2.rst`).
+Carried through routing and sign-off in a trial, that layout kept 3,273 hold cells (286.9 um2), with
+setup at +45.9 ps, hold at +4.1 ps and 71.25 mW against 72.21, but missed the port register skew
+(49.7 ps) and the alignment bound on one select net (`runs/hold_3.rst`). Both stay open.
 Left as they are: the input port registers arrive up to 60 ps after the port budget's reference once
 the derates are counted, and the blend registers' hold reads up to 20 ps worse at extraction than at
 global route.
