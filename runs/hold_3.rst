@@ -126,7 +126,10 @@ leaf onto a level-three net, and the load that it added made another leaf there 
       43.6 ps output_stage.disp_tuser$_DFFE_PP_ on leaf_copy_64675
     port registers after pass 4, on global routes: ... worst offset 42.8 ps, 0 over 44.45 ps
 
-So the flow keeps its two passes, and the port register skew stays open for the new flow. What the
+That stage ended at +19.1 ps of setup and 0.0 ps of hold on the placement estimate, with 1,576 hold
+cells, and its global route stage was stopped during its first repair round, since the pass that it
+tried was not taken. So the flow keeps its two passes, and the port register skew stays open for the
+new flow. What the
 trials show is that moving whole leaves onto the few level-three nets loads them, and that a fix has
 to keep that load off those nets, for instance by giving a moved leaf a buffer of its own on the net
 above. That was not tried.

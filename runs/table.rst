@@ -78,4 +78,5 @@ Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps)
 ``hold_2`` trial 1 route     trial   global route    34.7     0        7.9       0        n/a   8,155
 ``hold_2`` trial 2 route     trial   global route    36.0     0        10.2      0        n/a   8,124
 ``hold_3`` (extracted)       trial   sign-off        45.9     0        4.1       0        0     8,124
+``hold_3`` trial 3 tree      trial   clock tree      19.1     0        0.0       n/a      n/a   n/a
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
