@@ -136,7 +136,7 @@ stand-alone SDC for each mode. `make views-check` reads them back in OpenROAD an
 | `tb/` | Self-checking top-level testbench |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration for synthesis and the project's own OpenROAD stages |
-| `scripts/` | The project's own checks: floorplan and scan targets, scan shift, four-state run, alignment nets, clock report, scan chain description, views read-back, route probe, picture of the routed wires |
+| `scripts/` | The project's own checks: floorplan and scan targets, scan shift, four-state run, alignment nets, hold cells traced to their paths, clock report, scan chain description, views read-back, route probe, picture of the routed wires |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `runs/` | Table of runs and a record of each run that decided something |
 
@@ -151,13 +151,13 @@ script is needed. `.ci/run` checks that the tools are present and installs pytes
 ## Use
 
     make test        # the CI test: signoff lock, design, bench, coverage and mutants,
-                     # model tests, alignment check cases, mutant proofs, the flow through
+                     # model tests, alignment and hold cell check cases, mutant proofs, the flow through
                      # placement, signoff --early, floorplan check
     make place       # synthesis and the own stages through detailed placement
     make signoff     # every stage to GDS with the ECO stage, the hand-off views, the full
                      # signoff run and the own checks
     make views views-check                   # the hand-off views and their read-back
-    make scan-shift four-state align-nets clock-report clock-report-routed    # own checks alone
+    make scan-shift four-state align-nets hold-cells clock-report clock-report-routed    # own checks alone
     make wires-picture WIRES_PICTURE=runs/NAME_wires.png    # the routed signal wires of 11_final.odb
 
 `build/` holds all output. Stages rerun when the content of their inputs changes.
