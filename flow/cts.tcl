@@ -845,18 +845,77 @@ proc balance_port_registers {round threshold} {
   set mean [clock_mean]
   set late {}
   set early {}
+  set offsets_by_leaf {}
   foreach pin [port_registers] {
     if {[lsearch -exact $register_clock_pins $pin] >= 0} continue
     set offset [expr {[pin_arrival $pin] - $mean}]
     set leaf [$pin getNet]
+    dict lappend offsets_by_leaf [$leaf getName] $offset
     if {$offset > $threshold} {
       dict lappend late [$leaf getName] $offset
     } elseif {$offset < -$threshold} {
       dict lappend early [$leaf getName] [list $pin $offset]
     }
   }
-  set leaf_moves {}
+  # Late leaves that share their parent net move together: the parent's buffer goes up a level, which
+  # adds one input to the net above instead of one for each leaf. In the closure trial of runs/hold_3.rst
+  # the second pass moved four display leaves of one parent each onto clknet_3_7_0, whose added load made
+  # the parent's remaining leaves late (49.7 ps at extraction). A parent moves only where every port
+  # register below it stays within the threshold after the move.
+  set parents {}
   dict for {name offsets} $late {
+    set driver [driver_of [$block findNet $name]]
+    if {$driver eq "NULL"} continue
+    set parent [input_net [$driver getInst]]
+    if {$parent eq "NULL"} continue
+    dict lappend parents [$parent getName] $name
+  }
+  set grouped {}
+  set leaf_moves {}
+  dict for {parent_name names} $parents {
+    if {[llength $names] < 2} continue
+    set parent [$block findNet $parent_name]
+    if {[llength [$parent getBTerms]]} continue
+    set driver [driver_of $parent]
+    if {$driver eq "NULL"} continue
+    set cell [lindex [get_lib_cells */[[[$driver getInst] getMaster] getName]] 0]
+    if {![get_property $cell is_buffer]} continue
+    set input [[$driver getInst] findITerm A]
+    set above [$input getNet]
+    if {[llength [$above getBTerms]]} continue
+    set upper [driver_of $above]
+    if {$upper eq "NULL"} continue
+    set cell [lindex [get_lib_cells */[[[$upper getInst] getMaster] getName]] 0]
+    if {![get_property $cell is_buffer]} continue
+    set upper_input [[$upper getInst] findITerm A]
+    set saving [expr {[pin_arrival $input] - [pin_arrival $upper_input]}]
+    set worst_after 0.0
+    set count 0
+    foreach leaf_pin [$parent getITerms] {
+      if {![$leaf_pin isInputSignal]} continue
+      set output [[$leaf_pin getInst] findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set leaf_name [[$output getNet] getName]
+      if {![dict exists $offsets_by_leaf $leaf_name]} continue
+      foreach offset [dict get $offsets_by_leaf $leaf_name] {
+        set after [expr {$offset - $saving}]
+        incr count
+        if {abs($after) > abs($worst_after)} {
+          set worst_after $after
+        }
+      }
+    }
+    if {abs($worst_after) >= $threshold} {
+      puts [format "%d late leaves on %s: moving its buffer up would leave a port register at %.1f ps, moved one by one" \
+        [llength $names] $parent_name $worst_after]
+      continue
+    }
+    lappend leaf_moves [$driver getInst] [$upper_input getNet] $parent_name $count \
+      [expr {$worst_after + $saving}] $worst_after
+    lappend grouped {*}$names
+  }
+  dict for {name offsets} $late {
+    if {$name in $grouped} continue
     set leaf [$block findNet $name]
     set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
     set driver [driver_of $leaf]
@@ -906,7 +965,7 @@ proc balance_port_registers {round threshold} {
     set pin "[$inst getName]/A"
     disconnect_pin [get_nets [[[$inst findITerm A] getNet] getName]] [get_pins $pin]
     connect_pin [get_nets [$net getName]] [get_pins $pin]
-    puts [format "%d port registers on %s, %.1f ps late, leaf buffer moved to %s for %.1f ps" \
+    puts [format "%d port registers on %s, %.1f ps late, its buffer moved to %s for %.1f ps" \
       $count $name $before [$net getName] $after]
   }
   puts "port register leaves, pass $round: [expr {[llength $leaf_moves] / 6}] moved up, [expr {$index - $first}] delay buffers"
