@@ -46,7 +46,7 @@ set_global_routing_layer_adjustment M6 0.10
 # The offset and pair selects of each pixel slice fan out through buffers to 25 to 50 loads across the
 # middle band. Minimum Steiner trees routed some loads at up to 2.3 times their distance from the driver
 # (runs/own_checks_3.rst), so these nets get Prim-Dijkstra trees that favour short paths to each load.
-proc set_select_alpha {} {
+proc select_nets {} {
   set block [ord::get_db_block]
   set front {}
   foreach inst [$block getInsts] {
@@ -77,11 +77,100 @@ proc set_select_alpha {} {
   if {![dict size $select_nets]} {
     error "no alignment select nets found"
   }
-  foreach name [dict keys $select_nets] {
+  return [dict keys $select_nets]
+}
+proc set_select_alpha {} {
+  set select_nets [select_nets]
+  foreach name $select_nets {
     set_routing_alpha 0.8 -net $name
   }
-  puts "alignment select nets with Prim-Dijkstra trees: [dict size $select_nets]"
+  puts "alignment select nets with Prim-Dijkstra trees: [llength $select_nets]"
 }
+
+# SELECTS ACROSS A TILE PAIR
+# Some select nets drive loads on both sides of a tile macro pair. In the closure trial of
+# runs/hold_3.rst, net3178 drove 12 loads beside its driver, west of tile pair 0, and 38 east of it;
+# the detailed route reached a load 3.05 um from the driver over 7.96 um of wire, along the trunk to the
+# far side, and the ECO stage's reroute along the same guides left it so. The far side's loads therefore
+# go on a buffer of their own, placed at the driver: the driver's net stays beside it, and the buffer's
+# net has only far loads, each of them tens of um away. The repair rounds below size the buffers.
+proc split_select_nets {} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  # The tile macros of a pair abut: each pair is one span in x.
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match "history.tile_buffer.bank*" [$inst getName]]} continue
+    set box [$inst getBBox]
+    lappend spans [list [expr {[$box xMin] / $dbu}] [expr {[$box xMax] / $dbu}]]
+  }
+  if {[llength $spans] != 4} {
+    error "expected 4 tile macros, found [llength $spans]"
+  }
+  set pairs {}
+  foreach span [lsort -real -index 0 $spans] {
+    lassign $span low high
+    if {[llength $pairs] && abs($low - [lindex $pairs end 1]) < 0.5} {
+      lset pairs end 1 $high
+    } else {
+      lappend pairs [list $low $high]
+    }
+  }
+  if {[llength $pairs] != 2} {
+    error "expected 2 tile pairs, found [llength $pairs]: $pairs"
+  }
+  set splits 0
+  set moved 0
+  foreach name [select_nets] {
+    set net [$block findNet $name]
+    set driver NULL
+    set loads {}
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      } elseif {[$pin isInputSignal]} {
+        lassign [$pin getAvgXY] ok x y
+        lappend loads [list $pin [expr {$x / $dbu}]]
+      }
+    }
+    if {$driver eq "NULL" || [llength [$net getBTerms]]} continue
+    lassign [$driver getAvgXY] ok x y
+    set driver_x [expr {$x / $dbu}]
+    set driver_y [expr {$y / $dbu}]
+    foreach pair $pairs {
+      lassign $pair low high
+      set west [lmap load $loads {expr {[lindex $load 1] < $low ? [lindex $load 0] : [continue]}}]
+      set east [lmap load $loads {expr {[lindex $load 1] > $high ? [lindex $load 0] : [continue]}}]
+      if {![llength $west] || ![llength $east]} continue
+      if {$driver_x < $low} {
+        set far $east
+      } elseif {$driver_x > $high} {
+        set far $west
+      } else {
+        continue
+      }
+      set master [[$driver getInst] getMaster]
+      set cell [lindex [get_lib_cells */[$master getName]] 0]
+      set buffer BUFx4_ASAP7_75t_L
+      if {[get_property $cell is_buffer]} {
+        set buffer [$master getName]
+      }
+      set pins [lmap pin $far {get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"}]
+      insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $driver_x $driver_y] \
+        -buffer_name select_split_$splits -net_name select_split_$splits
+      puts [format "select net %s: %d loads across the tile pair at %.1f to %.1f um on select_split_%d (%s)" \
+        $name [llength $far] $low $high $splits $buffer]
+      incr splits
+      incr moved [llength $far]
+      break
+    }
+  }
+  puts "alignment select nets split at a tile pair: $splits, $moved loads moved"
+}
+detailed_placement
+split_select_nets
+detailed_placement
+check_placement -verbose
 set_select_alpha
 
 global_route -congestion_iterations 100 -verbose \
