@@ -99,7 +99,9 @@ Mutant 2's repeat command (``mutants/runs/2.log.cmd``, ``+test=fills +signoff_mu
 ``mutated.v`` with each mutant behind a select. The bench's ``dut`` is that ``sru``, and ``mutated.v``
 holds no assertion. The RTL files are compiled too, but no module of theirs sits under the bench's
 top. An assertion in the RTL therefore cannot catch a mutant, and this fourth approach leaves the
-count at 23 of 30. The assertions stay out of the RTL, as the check would not count them.
+count at 23 of 30. When this report was written the assertions stayed out of the RTL, as the check
+would not count them; they were later put into the RTL, each labelled with its rule, as a record of
+the rules (``runs/assertions_1.rst``), and they still do not count toward mutants.
 
 The pending entry's margin
 --------------------------
