@@ -1,8 +1,9 @@
 RTL freeze
 ==========
 
-The RTL is frozen, its last change being commit c04f6cd. Every change to ``rtl/``, ``models/`` or ``design.json``
-needs a reason from a report, a review finding or a failing test, given in its commit and here.
+The RTL is frozen, its last change being commit c04f6cd. Every change to ``rtl/``, ``models/`` or
+``design.json`` needs a reason from a report, a review finding or a failing test, given in its commit
+and here.
 
 The first freeze was declared at 49cfe56 (``runs/place_3.rst``). Two changes followed, each for a
 failing check:
