@@ -421,6 +421,16 @@ arrivals, on port registers more than 36 ps off, which leaves 8 ps for the diffe
 routes and extraction (`runs/cts_5.rst`: 46.9 ps after one pass, 34.6 after two, on the placement of
 the replicated selects).
 
+Leaves moved one by one onto one net load it. In the closure trial of the new hold repair
+(`runs/hold_3.rst`) the second pass moved four display leaves of one level-five parent, each onto the
+level-three net above it, and that net's added load left the parent's other leaves 41.0 ps late on
+global routes and 49.7 ps late at extraction. Late leaves that share a parent therefore move together:
+the parent's buffer goes up one level, which adds one input to the net above in place of one for
+each leaf, wherever every port register below the parent then lies within the pass's threshold of
+the mean; otherwise its leaves move one by one as before. On `signoff_8`'s placement the first pass so
+moved four parents and the second two, and the port registers ended 32.7 ps from the mean on global
+routes (0 over 44.45).
+
 Margins before routing
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -540,3 +550,14 @@ their neighbours, 8.25 um of path for 3.05 um. The ECO stage routes both kinds a
 net over guides on its pin box (Margins before routing, `runs/eco_4.rst`, `runs/eco_5.rst`). The
 global router's view of the crossing stays as it is: fewer crossing nets would take a floorplan
 change, and a second horizontal layer over the macros would take M8, now the grid's.
+
+The detailed-routing tree of a select net whose loads lie on both sides of a tile pair came back in
+the closure trial of the new hold repair (`runs/hold_3.rst`): `net3178`, with 12 loads beside its
+driver and 38 across tile pair 0, reached a load 3.05 um from the driver over 7.96 um, along the trunk
+to the far side, and the ECO stage's reroute along the same guides left it so. That is a tree that the
+router builds, not a crossing, so the global route stage now removes its cause before any route: a
+select net with loads on both sides of a tile pair puts the loads on the far side from its driver on
+a buffer of its own, placed at the driver. The driver's net then stays beside it, and the buffer's net
+holds only loads tens of um away, where a detour of a few um is a small part of the path. The repair
+rounds size the new buffers. On `signoff_8`'s placement 15 select nets were split so, moving 161
+loads.
