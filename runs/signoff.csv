@@ -1,16 +1,16 @@
 name,figure,value
 sru,bench_latency_cycles,46
 sru,bench_pixels_per_cycle,4
-sru,cell_area_um2,8567.97
+sru,cell_area_um2,8242.15
 sru,core_area_um2,29681.3
 sru,die_area_um2,31563.1
 sru,excepted_endpoints,2283
 sru,exceptions,11
-sru,hold_slack_ns,0.004067
+sru,hold_slack_ns,0.004017
 sru,max_delays_ns,5.889
 sru,period_ns,0.889
-sru,power_mw,72.2144
-sru,setup_slack_ns,0.034721
+sru,power_mw,71.2097
+sru,setup_slack_ns,0.019972
 sru,synth_cells,51729
 sru,timed_endpoints,41188
-sru,wire_length_um,417967
+sru,wire_length_um,398305
