@@ -79,4 +79,8 @@ Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps)
 ``hold_2`` trial 2 route     trial   global route    36.0     0        10.2      0        n/a   8,124
 ``hold_3`` (extracted)       trial   sign-off        45.9     0        4.1       0        0     8,124
 ``hold_3`` trial 3 tree      trial   clock tree      19.1     0        0.0       n/a      n/a   n/a
+``hold_4`` tree              9202983 clock tree      19.1     0        -0.4      n/a      n/a   n/a
+``hold_4`` route             ede1f2e global route    23.4     0        4.6       0        n/a   n/a
+``signoff_9`` (extracted)    ede1f2e sign-off        20.0     0        4.0       0        0     8,242
+``release_3`` (extracted)    ede1f2e release         20.0     0        4.0       0        0     8,242
 ============================ ======= =============== ======== ======== ========= ======== ===== ============

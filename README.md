@@ -21,19 +21,18 @@ of the closure run `signoff_8` (`runs/release_2.rst`). `signoff run --release` o
 SIGNOFF FAIL on the mutant count alone, since the release bars allow no open item. Release 1.0 (commit
 f31d64d, `runs/release_1.rst`) failed on a hold miss and on mutants.
 
-Since release 1.1 the flow repairs hold at its causes (`runs/hold_2.rst`), the RTL asserts four
-internal rules of the specification with the synthesized netlist unchanged (`runs/assertions_1.rst`),
-and five of the seven surviving mutants are proved to change no port (`runs/mutants_4.rst`). The new
-flow was judged at global route on `signoff_8`'s placement, with 3,272 hold cells in 286.8 um2
-against 8,777 in 639.8 and setup at +36.0 ps, and then carried through routing and sign-off in a
-trial on that database (`runs/hold_3.rst`). The trial met the hold cell target (3,273 cells,
-286.9 um2), setup (+45.9 ps at SS), hold (+4.1 ps) and power (71.25 mW against 72.21), and missed two
-targets that `signoff_8` met: port register skew (49.7 ps against 44.45, one display leaf loaded by the
-leaves that the tree stage's second pass moved) and the alignment network (2.61 on the select net
-`net3178`, which serves loads on both sides of a tile pair). Repeating the tree stage's port register
-pass did not converge (41.8, 43.6 and 42.8 ps on global routes), and neither miss is mended yet. No
-fresh-clone `make signoff` has run on the new flow, so release 1.2 waits for one, and the figures below
-are still those of `signoff_8`.
+Since release 1.1 the flow repairs hold at its causes (`runs/hold_2.rst`, `runs/hold_4.rst`), the
+RTL asserts four internal rules of the specification with the synthesized netlist unchanged
+(`runs/assertions_1.rst`), and five of the seven surviving mutants are proved to change no port
+(`runs/mutants_4.rst`). The closure run `signoff_9` (`runs/signoff_9.rst`), one uninterrupted
+`make signoff` from a fresh clone of commit ede1f2e, gives SIGNOFF OPEN with only mutants open, and
+its release run (`runs/release_3.rst`) SIGNOFF FAIL on mutants alone. It meets the hold cell target
+(3,641 cells, 309.0 um2, against 8,796 and 641.2 um2), power (71.21 mW against 72.21, -1.00 mW),
+port register skew (35.0 ps) and the alignment network (worst 1.46). It misses two things, so
+**release 1.1 stays the release** and ede1f2e is not released: the project's clock report at the
+tree could not run, since the new tree stage's database holds no global routes, and setup at SS is
++19.97 ps, 0.03 ps under the job's +20 ps target. The figures in the table below are still
+`signoff_8`'s except where a row names `signoff_9`.
 
 The closure run `signoff_8` (`runs/signoff_8.rst`) is one uninterrupted `make signoff` from a fresh
 clone of commit e665a12 with an empty `build/`: every stage from synthesis to the hand-off views, the
@@ -96,7 +95,9 @@ this file are those of `signoff_8`.
 | Scan chains | 16, balanced within 10 flops | 16 of 610 to 611 flops, reg_clk flops ahead of the lockup latch | own checks, `signoff_8` |
 | Floorplan, pins, layers, macro tracks | as specified | 42 of 42 floorplan checks pass | `signoff_8` |
 | Planned size | about 48,000 cells | 51,729 at synthesis, 48,218 logic cells routed, 61,641 placed cells with 8,796 hold buffers | `signoff_8` |
-| Hold cells (own target) | at most 4,000 and 320 um2 | 8,796 `BUFx2`, 641.2 um2 (not met) | `make hold-cells` on `signoff_8`, `runs/hold_2.rst` |
+| Hold cells (own target) | at most 4,000 and 320 um2 | 3,641 (2,147 `HB2xp67`, 1,494 `HB4xp67`), 309.0 um2; `signoff_8`: 8,796 `BUFx2`, 641.2 um2 | `make hold-cells` on `signoff_9` |
+| Setup at SS (own target of the hold work) | at least +20 ps | +19.97 ps (not met) | `signoff_9` |
+| Power at TT (own target of the hold work) | at most 72.21 mW | 71.21 mW | `signoff_9` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30, 18 of 20 | `signoff_8` |
 | Line and branch coverage | 90% | 100% lines, 100% branches | `signoff_8` |
 | Equivalence, gate simulation, crossings, structure | pass | pass | `signoff_8` |
