@@ -79,13 +79,14 @@ views-check:
 
 # CLOCK REPORT
 # Skew at the port registers and insertion delay of the built tree, one corner a session: at the tree
-# on the clock tree stage's global routes, and after routing on sign-off's extracted parasitics.
+# on a global route of the clock tree stage's database that the report makes itself, and after routing
+# on sign-off's extracted parasitics.
 CLOCK_SPEF := build/signoff-full/parasitics
 
 clock-report: $(BUILD)/8_cts.odb
 	@mkdir -p $(BUILD)/reports
 	for corner in SS TT FF; do \
-	  CLOCK_DATABASE=$(BUILD)/8_cts.odb CLOCK_CORNER=$$corner CLOCK_PARASITICS=global_routing \
+	  CLOCK_DATABASE=$(BUILD)/8_cts.odb CLOCK_CORNER=$$corner CLOCK_PARASITICS=route \
 	    $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/reports/8_clock_$$corner.txt 2>&1 \
 	    || { tail -30 $(BUILD)/reports/8_clock_$$corner.txt; exit 1; }; \
 	done

@@ -168,9 +168,9 @@ proc check_taps {} {
 
 # Repair hold with the named LVT hold buffers, which stay barred everywhere else, so that slew, load and
 # setup repair never take a slow hold buffer for a repeater.
-proc repair_hold {margin buffers} {
+proc repair_hold {margin buffers {setup_margin 0.0}} {
   set cells [get_lib_cells [lmap name $buffers {string cat $name _ASAP7_75t_L}]]
   unset_dont_use $cells
-  repair_timing -hold -hold_margin $margin -verbose
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -verbose
   set_dont_use $cells
 }

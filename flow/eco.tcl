@@ -127,10 +127,14 @@ foreach pin $slow_clock_pins {
 }
 puts "ECO: [llength $slow_clock_pins] register clock pins over 70 ps at SS"
 
+# Setup is repaired to the hold work's own target of +20 ps at SS, with 1 ps over it for the nets that
+# the ECO routes again, and hold repair may not take a path below that. With a 5 ps setup margin and
+# no setup margin in hold repair, signoff_9's worst setup path at SS read +20.19 ps before the ECO and
+# +19.97 ps after it, the same as sign-off's (runs/signoff_9.rst).
 repair_design -slew_margin 5
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 21 -repair_tns 100 -verbose
 # The two smaller hold buffers, as in the global route stage.
-repair_hold 4 {HB1xp67 HB2xp67}
+repair_hold 4 {HB1xp67 HB2xp67} 21
 
 # LEGALIZE NEW AND RESIZED CELLS
 # Every other cell is locked, so only new and resized cells move. A new cell that abuts a routed cell can

@@ -24,6 +24,17 @@ if {$parasitics eq "placement"} {
     error "$database holds no global routes"
   }
   estimate_parasitics -global_routing
+} elseif {$parasitics eq "route"} {
+  # The clock tree stage ends with hold repair and legalization after its last clock route, so its
+  # database holds no global routes. The report routes that database globally with the stage's own
+  # layers, adjustment and iterations, and writes nothing back.
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -congestion_iterations 100
+  if {![grt::have_routes]} {
+    error "$database: the report's global route left no routes"
+  }
+  estimate_parasitics -global_routing
 } else {
   read_spef $parasitics
 }
