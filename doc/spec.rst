@@ -450,7 +450,11 @@ Slew            up to 20% higher                       20%            global rou
 
 What extraction still finds is repaired by the ECO stage on the routed database, with a hold margin of
 4 ps and a slew margin of 5%, since its timing reads the detailed route stage's SPEF, which matches
-sign-off's figures exactly on the same database.
+sign-off's figures exactly on the same database. Its setup margin is 21 ps, the hold work's +20 ps
+target at SS and 1 ps for the nets that it routes again, and its hold repair may not take a path below
+that. With a 5 ps setup margin and none in hold repair, `signoff_9` read +20.19 ps before the ECO stage
+and +19.97 ps after it, as sign-off did; with 21 ps, the stage sized up one cell on that path and read
++28.16 ps after its reroute on the same database (`runs/eco_6.rst`).
 
 Before its route, the ECO stage takes the tree builder's double-spacing rule off the 77 clock nets
 that carry it. Reading the routed database back, the router judges that rule on vias and wires that
@@ -512,6 +516,15 @@ Judged at global route on `signoff_8`'s placement, the hold cells came to 3,272 
 Carried through routing and sign-off in a trial, that layout kept 3,273 hold cells (286.9 um2), with
 setup at +45.9 ps, hold at +4.1 ps and 71.25 mW against 72.21, but missed the port register skew
 (49.7 ps) and the alignment bound on one select net (`runs/hold_3.rst`). Both stay open.
+The closure run `signoff_9` (`runs/signoff_9.rst`), from a fresh clone with the port register pass by
+parents and the select split (`runs/hold_4.rst`), kept 3,641 hold cells in 309.0 um2 (2,147 `HB2xp67`
+from the global route stage, 1,494 `HB4xp67` from the tree stage), against 8,796 `BUFx2` in 641.2 um2,
+with 56,534 placed cells against 61,641 and 71.21 mW at TT against 72.21 (-1.00 mW). By class, scan
+steps hold 390 cells, register-to-register paths without logic 1,095, paths through logic 826, input
+ports 816 and the SRAM pins 514 (`make hold-cells`). Hold at extraction was +8.7 ps at SS, +10.3 at TT
+and +4.0 at FF, and setup at SS +19.97 ps, which the ECO stage's setup margin now covers (Margins before
+routing). The global route stage adds more `HB2xp67` than in the first trial at that stage (2,147
+against 1,616), not traced further.
 Left as they are: the input port registers arrive up to 60 ps after the port budget's reference once
 the derates are counted, and the blend registers' hold reads up to 20 ps worse at extraction than at
 global route.

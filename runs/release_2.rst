@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is tag ``v1.1``, commit e665a12. ``signoff run signoff/sru.toml --release`` judged the
+Release 1.1 is commit e665a12. ``signoff run signoff/sru.toml --release`` judged the
 build of the closure run ``signoff_8`` (``runs/signoff_8.rst``, a fresh clone of e665a12) on its own
 output folder (``build/signoff-release``), from 19:37:14 to 20:19:16, beside the closure run's own
 sign-off. The release bars allow no open item::
