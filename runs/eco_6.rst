@@ -19,7 +19,8 @@ repair may not take a path below 21 ps.
 
     before      worst slack max 20.19, worst slack min -2.28
     setup       1 endpoint under 21 ps (line_buffer.line[1].current_line.read_gate.gate/ENA),
-                1 cell sized up, WNS 20.191 -> 27.665 ps
+                1 cell sized up (_76290_, OR3x1_ASAP7_75t_SL to OR3x2_ASAP7_75t_L, read from the two
+                databases), WNS 20.191 -> 27.665 ps
     hold        21 endpoints, 21 hold buffers, WNS -2.282 -> 4.023 ps
     ECO: 22 cells added, 1 resized, 50 nets to route again
     ECO: 1 alignment-network nets over 1.5, 1 of them to route again (net3090, guided over its pin box)

@@ -1,7 +1,7 @@
 name,figure,value
 sru,bench_latency_cycles,46
 sru,bench_pixels_per_cycle,4
-sru,cell_area_um2,8242.15
+sru,cell_area_um2,8242.16
 sru,core_area_um2,29681.3
 sru,die_area_um2,31563.1
 sru,excepted_endpoints,2283
@@ -10,7 +10,7 @@ sru,hold_slack_ns,0.004017
 sru,max_delays_ns,5.889
 sru,period_ns,0.889
 sru,power_mw,71.2097
-sru,setup_slack_ns,0.019972
+sru,setup_slack_ns,0.028161
 sru,synth_cells,51729
 sru,timed_endpoints,41188
-sru,wire_length_um,398305
+sru,wire_length_um,398304

@@ -14,7 +14,8 @@ the ECO stage of f7aca0c on a copy of ``signoff_6``'s build, and ``signoff_7`` i
 change that is not in the flow. ``signoff_8`` is a fresh clone of e665a12 on another machine, with the same
 stage inputs as ``signoff_7``. The ``hold_2`` trials ran the clock tree and global route stages of
 f920ae3's flow, in earlier versions that the record describes, on ``signoff_8``'s placement, and
-``hold_3`` carried trial 2's database through routing and sign-off. ``assertions_1`` ran synthesis alone, and its area is that of the
+``hold_3`` carried trial 2's database through routing and sign-off. ``eco_6`` ran the ECO stage of
+0c25e4b on a copy of ``signoff_9``'s routed database, with slack from the stage's own extraction. ``assertions_1`` ran synthesis alone, and its area is that of the
 synthesized standard cells.
 
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
@@ -83,4 +84,7 @@ Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps)
 ``hold_4`` route             ede1f2e global route    23.4     0        4.6       0        n/a   n/a
 ``signoff_9`` (extracted)    ede1f2e sign-off        20.0     0        4.0       0        0     8,242
 ``release_3`` (extracted)    ede1f2e release         20.0     0        4.0       0        0     8,242
+``eco_6``                    0c25e4b ECO             28.2     0        4.0       n/a      0     n/a
+``signoff_10`` (extracted)   0c25e4b sign-off        28.2     0        4.0       0        0     8,242
+``release_4`` (extracted)    0c25e4b release         28.2     0        4.0       0        0     8,242
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
