@@ -7,14 +7,13 @@ motion estimator to the west. Signal pins lie on the west edge on M4 and on the 
 on M5. The supplies are M9 straps. The ports, registers and ordering rules are in `interface.rst`, and
 the function in `spec.rst`.
 
-Unless stated otherwise, every figure here was measured on the closure run `signoff_7`
-(runs/signoff_7.rst, commit 3353bc4), from its routed database, through the hand-off views described
-at the end.
-
-Release 1.1 carries the views of the closure run `signoff_8` (runs/signoff_8.rst, commit e665a12),
-built from the same stage inputs on another machine. Its sign-off figures, its views check and its
-clock reports give the same values as those of `signoff_7`, and its drawings of the placement and
-the routed wires are the same files. The other figures below were not read again from its views.
+Release 1.2 carries the views of the closure run `signoff_10` (runs/signoff_10.rst, commit 0c25e4b):
+the same outline, pins, supplies, macro placement and scan ports as before, with the hold repair of
+the specification's Hold buffers section. The figures under Supplies and power grid, Clocks and Timing
+at the ports were read from that run's views, its views check and its sign-off run. The other figures
+were measured on the closure run `signoff_7` (runs/signoff_7.rst, commit 3353bc4), whose outline, pins
+and grid are the same, and were not read again from the new views; the scan chains were stitched anew
+along the tree, and their lengths were read again from the new chain file.
 
 Pins
 ----
@@ -54,8 +53,8 @@ parent's M9 straps take the block's pitch and offsets and run onto the pin strap
 width. The abstract obstructs M1 to M9 over the whole block up to x 353.38, so no other parent wire may
 cross it.
 
-The block's own static IR drop is 2.40% (16.8 mV) on `VSS`, the worse rail, and 1.76% (12.3 mV) on
-`VDD`, with the supplies ideal at the M9 pins. Each tile macro is charged its Liberty power at the
+The block's own static IR drop is 1.92% (13.4 mV) on `VSS`, the worse rail, and 1.75% (12.3 mV) on
+`VDD` (`signoff_10`), with the supplies ideal at the M9 pins. Each tile macro is charged its Liberty power at the
 workload plus the 4 mW that the requirements assume, about 7.2 mW in all, and each line macro its
 Liberty power, about 2.9 mW. The parent's drop up to the M9
 pins adds to it, so the parent's share of the 3% per rail is 3% less that figure.
@@ -78,20 +77,21 @@ of its corner, since the tree is the same and every register is clocked in both 
 Clock       Corner  Mean register arrival    Reference register,      Liberty clock tree path,
                     (ps)                     early and late (ps)      min and max, rise (ps)
 =========== ======= ======================== ======================== =========================
-`clk`       SS      390.3                    361.8, 418.8             234.4, 440.4
-`clk`       TT      294.7                    275.9, 313.6             183.6, 341.3
-`clk`       FF      240.8                    224.8, 256.8             153.7, 285.7
-`reg_clk`   SS      76.8                     70.6, 83.0               60.8, 70.5
-`reg_clk`   TT      57.5                     53.1, 62.1               46.6, 54.2
-`reg_clk`   FF      46.6                     43.0, 50.0               38.5, 45.0
+`clk`       SS      387.3                    359.5, 415.1             229.8, 432.3
+`clk`       TT      292.8                    272.6, 313.1             179.6, 329.9
+`clk`       FF      239.5                    223.6, 255.4             150.1, 273.6
+`reg_clk`   SS      76.5                     70.3, 82.8               60.6, 70.4
+`reg_clk`   TT      57.4                     52.9, 61.9               46.4, 54.1
+`reg_clk`   FF      46.4                     43.0, 49.9               38.3, 45.0
 =========== ======= ======================== ======================== =========================
 
 The arrivals include a `BUFx4_ASAP7_75t_L` driving the clock pin and the 5% early and late derates of
 the sign-off constraints. The Liberty views are written without a driving cell on any input, because
 the timing model would otherwise count the driver's delay into every arc, the clock tree path
 included. Their clock tree paths are therefore shorter than the arrivals beside them, and the
-parent's own clock driver comes on top. Without a driver the `clk` registers' arrivals span 222.6 to
-462.4 ps at SS, 174.4 to 358.3 ps at TT and 146.0 to 299.9 ps at FF, early and late derates included.
+parent's own clock driver comes on top. Without a driver the `clk` registers' arrivals spanned 222.6
+to 462.4 ps at SS, 174.4 to 358.3 ps at TT and 146.0 to 299.9 ps at FF in `signoff_7`, early and late
+derates included; that span was not read again from release 1.2's views.
 
 Resets
 ------
@@ -134,7 +134,7 @@ order, its clock, and the buffers that hold repair put on the chain.
 
 Both clocks are shifted at 100 MHz from one tester clock, in phase at the pins. In chain 0 the last
 `reg_clk` flop feeds `scan_lockup`, a DLLx1 latch on `reg_clk` that is open while `reg_clk` is low. The
-`clk` tree arrives about 314 ps after the `reg_clk` tree (mean arrivals of 390.3 and 76.8 ps at SS), so
+`clk` tree arrives about 311 ps after the `reg_clk` tree (mean arrivals of 387.3 and 76.5 ps at SS), so
 the latch holds the bit through the high phase and the first `clk` flop takes it at the next rising
 edge, half a period later. The shift SDC gives the scan ports 2.0 ns from the mean arrival of `clk`.
 
@@ -150,29 +150,32 @@ closure run's sign-off.
 Mode  Corner Block setup (ps)  Block hold (ps)   Port setup (ps)   Port hold (ps)    Sign-off setup,
                                                                                      hold (ps)
 ===== ====== ================= ================= ================= ================= =================
-func  SS     34.7              7.3               34.7              23.2              34.7, 7.3
-func  TT     162.3             5.2               162.3             24.6              162.3, 5.2
-func  FF     226.7             4.1               226.7             17.1              226.7, 4.1
-shift SS     850.6             32.3              850.6             32.3              850.6, 7.3
-shift TT     862.6             22.0              862.6             27.9              862.6, 5.2
-shift FF     869.9             11.4              869.9             17.1              869.9, 4.1
+func  SS     28.2              8.7               35.3              12.3              28.2, 8.7
+func  TT     169.2             10.3              169.2             15.9              169.2, 10.3
+func  FF     236.0             4.0               236.0             17.1              236.0, 4.0
+shift SS     851.5             21.4              851.5             49.7              851.5, 8.7
+shift TT     863.2             12.9              863.2             30.1              863.2, 10.3
+shift FF     870.4             4.8               870.4             18.6              870.4, 4.0
 ===== ====== ================= ================= ================= ================= =================
 
-In `func` the worst port setup slack lies on the input `hist_tready` at every corner, which reaches the
-write-back's output registers. The worst port hold slack lies on `scan_in[5]` at SS and `scan_in[7]` at
-TT and FF (`scan_en` is held by case analysis and has no path). In `shift` the worst setup at a port
-is the 889 ps bound on `rst_n`, and the worst port hold lies on `cur_tvalid` at SS and on
-`reg_wdata[17]` at TT and FF. The views check compares the block's worst setup at SS and worst hold
-with the sign-off run (34.721 ps in both, and 4.067 ps in both); a port-by-port comparison
-with the paths that sign-off lists was made for `signoff_4` and not repeated for this run. In the
+In `func` the worst port setup slack lies on the input `treq_ready` at SS and TT and on `hist_tready`
+at FF, and the worst port hold slack on `scan_in[9]` at every corner (`scan_en` is held by case
+analysis and has no path); these ports were read from `signoff_10`'s port slack reports. The ports
+that bind in `shift` were named for `signoff_7` and not read again. The views check compares the
+block's worst setup at SS and worst hold with the sign-off run (28.161 ps in both, and 4.017 ps in
+both); a port-by-port comparison with the paths that sign-off lists was made for `signoff_4` and not
+repeated for this run. In the
 `shift` mode the block's worst hold differs from sign-off's because of the registers behind the clock
 gates, as described below.
 
 Paths that start or end at an SRAM macro take a 10% derate, because the macros have typical views
-only, so every slack on such a path is an estimate. The worst setup figures in the table lie on port
-paths. The worst `func` hold lies at SS and TT on a scan step between flops and at FF on a path into
-the write data of tile macro 3, an estimate by the above. The port paths run between a pin and a register. The IR drop above, with its 7.2 mW
-per tile macro, and the power in the macros rest on the same typical views and are estimates too.
+only, so every slack on such a path is an estimate. In `signoff_10` the worst `func` setup lies at SS
+on the enable of line 1's current regfile read clock gate, from `output_stage.advance`, and at TT and FF
+on port paths from `treq_ready` and `hist_tready`. The worst `func` hold lies at SS and TT on a
+register-to-register path in blend lane 1 and at FF on a path into the write data of tile macro 3, an
+estimate by the above. The port paths run between a pin and a register. The IR drop above, with its
+7.2 mW per tile macro, and the power in the macros rest on the same typical views and are estimates
+too.
 
 What the views leave out
 ------------------------
@@ -190,9 +193,9 @@ What the views leave out
 * OpenSTA leaves the registers behind the clock gates untimed in the `shift` mode, since an ICG with
   its test enable held at 1 passes no rising edge there. The shift figures above exclude them, and
   sign-off times them separately.
-* The views carry no sign-off miss: the only open sign-off item of `signoff_7` is the mutant count,
-  which is about the bench, not the layout. Port register skew, at most 32.1 ps at SS against
-  44.45 ps, and slew, at most 278.6 ps at SS against 320 ps, pass (runs/signoff_7.rst).
+* The views carry no sign-off miss: the only open sign-off item of `signoff_10` is the mutant count,
+  which is about the bench, not the layout. Port register skew, at most 35.0 ps at SS against
+  44.45 ps, and slew, at most 281.5 ps at SS against 320 ps, pass (runs/signoff_10.rst).
 
 Building the hand-off views
 ---------------------------

@@ -524,7 +524,9 @@ steps hold 390 cells, register-to-register paths without logic 1,095, paths thro
 ports 816 and the SRAM pins 514 (`make hold-cells`). Hold at extraction was +8.7 ps at SS, +10.3 at TT
 and +4.0 at FF, and setup at SS +19.97 ps, which the ECO stage's setup margin now covers (Margins before
 routing). The global route stage adds more `HB2xp67` than in the first trial at that stage (2,147
-against 1,616), not traced further.
+against 1,616), not traced further. The closure run `signoff_10` (`runs/signoff_10.rst`), from the same
+stages with the ECO stage's setup margin, kept the same 3,641 hold cells in 309.0 um2 and 71.21 mW, with
+setup at SS +28.16 ps and hold at +4.0 ps, and is release 1.2.
 Left as they are: the input port registers arrive up to 60 ps after the port budget's reference once
 the derates are counted, and the blend registers' hold reads up to 20 ps worse at extraction than at
 global route.

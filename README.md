@@ -7,40 +7,38 @@ their 3x3 neighbourhoods match, and returns a display pixel and an updated histo
 confidence, four pixels a cycle. History tiles come from the memory fabric into four 256x128 SRAMs,
 and two-line windows of current and warped history sit in four regfile macros.
 
-![Routed layout](runs/signoff_7_wires.png)
+![Routed layout](runs/signoff_10_wires.png)
 
-The picture shows the signal wires of the routed block of the latest closure run
-(`runs/signoff_8.rst`, 355.32 x 88.83 um, drawn by `make wires-picture`, the same file as for
-`signoff_7`): the four tile macros upright in two back-to-back pairs, each macro's pins facing a band
-of logic, M6 (cyan) carrying their nets over the pairs, and the line macros in the east band.
+The picture shows the signal wires of the routed block of release 1.2, the closure run `signoff_10`
+(`runs/signoff_10.rst`, 355.32 x 88.83 um, drawn by `make wires-picture`): the four tile macros
+upright in two back-to-back pairs, each macro's pins facing a band of logic, M6 (cyan) carrying their
+nets over the pairs, and the line macros in the east band.
 
 ## Status
 
-**Release 1.1 is the release, and it is not signed off.** Release 1.1 is commit e665a12, the build
-of the closure run `signoff_8` (`runs/release_2.rst`). `signoff run --release` on that build gives
-SIGNOFF FAIL on the mutant count alone, since the release bars allow no open item. Release 1.0 (commit
-f31d64d, `runs/release_1.rst`) failed on a hold miss and on mutants.
+**Release 1.2 is the release, and it is not signed off.** Release 1.2 is commit 0c25e4b, the build
+of the closure run `signoff_10` (`runs/signoff_10.rst`), and `signoff run --release` on that build
+gives SIGNOFF FAIL on the mutant count alone, since the release bars allow no open item
+(`runs/release_4.rst`). Release 1.1 (commit e665a12, `runs/release_2.rst`) and release 1.0 (commit
+f31d64d, `runs/release_1.rst`) came before it.
 
-Since release 1.1 the flow repairs hold at its causes (`runs/hold_2.rst`, `runs/hold_4.rst`), the
-RTL asserts four internal rules of the specification with the synthesized netlist unchanged
-(`runs/assertions_1.rst`), and five of the seven surviving mutants are proved to change no port
-(`runs/mutants_4.rst`). The closure run `signoff_9` (`runs/signoff_9.rst`), one uninterrupted
-`make signoff` from a fresh clone of commit ede1f2e, gives SIGNOFF OPEN with only mutants open, and
-its release run (`runs/release_3.rst`) SIGNOFF FAIL on mutants alone. It meets the hold cell target
-(3,641 cells, 309.0 um2, against 8,796 and 641.2 um2), power (71.21 mW against 72.21, -1.00 mW),
-port register skew (35.0 ps) and the alignment network (worst 1.46). It misses two things, so
-**release 1.1 stays the release** and ede1f2e is not released: the project's clock report at the
-tree could not run, since the new tree stage's database holds no global routes, and setup at SS is
-+19.97 ps, 0.03 ps under the job's +20 ps target. The figures in the table below are still
-`signoff_8`'s except where a row names `signoff_9`.
+Release 1.2 has the RTL, outline, pins and macro placement of release 1.1 and repairs hold at its
+causes: hold is repaired once after the clock tree's last edit, the scan chains are stitched along the
+tree, hold repair alone takes the kit's hold buffers, late port register leaves that share a parent
+move together, select nets with loads on both sides of a tile pair are split at the driver, and the
+ECO stage repairs setup to the +20 ps target (`runs/hold_2.rst`, `runs/hold_4.rst`, `runs/eco_6.rst`,
+specification, Hold buffers). The RTL asserts four internal rules of the specification with the
+synthesized netlist unchanged (`runs/assertions_1.rst`). Against release 1.1 it has 3,641 hold
+cells in 309.0 um2 instead of 8,796 in 641.2, 56,534 placed cells instead of 61,641, and
+71.21 mW at TT on the workload instead of 72.21 (-1.00 mW).
 
-The closure run `signoff_8` (`runs/signoff_8.rst`) is one uninterrupted `make signoff` from a fresh
-clone of commit e665a12 with an empty `build/`: every stage from synthesis to the hand-off views, the
-ECO stage included, then the sign-off run with `--record` (its figures are `runs/signoff.csv`) and the
-project's own checks, in 4 h 45 min. The make exited 0. Sign-off gives SIGNOFF OPEN: 27 checks pass,
-among them slack (setup +34.7 ps, hold +4.1 ps), clocks (port register skew 32.1 ps against 44.45,
-clock pin slew 33.7 ps against 60), electrical, routing, DRC, LVS, IR drop, power, equivalence, gate
-simulation and crossings. Every one of the project's own checks passes. One item stays open, in
+The closure run `signoff_10` is one uninterrupted `make signoff` from a fresh clone of commit 0c25e4b
+with an empty `build/`: every stage from synthesis to the hand-off views, the ECO stage included, then
+the sign-off run with `--record` (its figures are `runs/signoff.csv`) and the project's own checks, in
+3 h 44 min. The make exited 0. Sign-off gives SIGNOFF OPEN: 27 checks pass, among them slack
+(setup +28.16 ps, hold +4.02 ps), clocks (port register skew 35.0 ps against 44.45,
+clock pin slew 33.4 ps against 60), electrical, routing, DRC, LVS, IR drop, power, equivalence,
+gate simulation and crossings. Every one of the project's own checks passes. One item stays open, in
 `signoff/pending` with its figures:
 
 - mutants: 23 of 30 caught against 26 (18 of 20 in control logic, which passes), the best figure after
@@ -54,8 +52,7 @@ simulation and crossings. Every one of the project's own checks passes. One item
   k-induction (`make mutant-proofs`) and two by reasoning, and the bench sees only the ports.
 
 Nothing is signed off, since sign-off gives SIGNOFF OPEN and only SIGNOFF PASS signs the design off.
-The build meets every target of the table below except the mutant count and the hold cell target of
-the hold repair work, which `signoff_8` predates.
+The build meets every target of the table below except the mutant count.
 
 The alignment network's bound took four changes: Prim-Dijkstra trees for the selects (`signoff_4`: 5
 of its 20 longest nets over 1.5, worst 3.10), select registers per half pixel and pair (`signoff_5`: 3
@@ -64,55 +61,53 @@ worst 2.71), and an ECO stage that routes the nets over the bound again, a net w
 across the tile macros over guides on its pin box (`runs/eco_4.rst`, `runs/eco_5.rst`). The reroute
 along a net's own guides is not a sure fix (specification, Margins before routing).
 
-The flow is run at 8 threads. On one machine it repeated exactly: `signoff_6` and `signoff_7` wrote
-the same global-route database, and `signoff_7`'s ECO stage the same database as its trial. Across
-machines of the same kind it does not repeat to the byte. `signoff_8`, on another machine, wrote a
-different global-route database, while every figure that sign-off records, the marker counts of every
-routing iteration and the drawings of placement and routed wires came out the same as in `signoff_7`.
-A build of 4a7a546 (the same stage inputs) on a third machine, not run here, was reported with setup
-+38.0 ps at SS against +34.7, hold +4.06 ps against +4.07, 417,968 um of wire against 417,967, and the
-alignment network's worst connection at 1.45 on `net2987` against 1.50 on `net3186`. The figures in
-this file are those of `signoff_8`.
+The flow is run at 8 threads. On one machine it repeats exactly: `signoff_6` and `signoff_7` wrote
+the same global-route database, `signoff_9` and `signoff_10` the same databases from placement to the
+detailed route, and `signoff_10`'s ECO stage the same database as its trial `eco_6`. Across machines
+of the same kind it does not repeat to the byte: `signoff_8`, on another machine, wrote a different
+global-route database than `signoff_7`, while every figure that sign-off records came out the same.
+The figures in this file are those of `signoff_10`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 4 pixels per cycle | 4.0 | signoff `bench`, `signoff_8` |
-| Latency, input to output beat | 48 cycles | 46 | signoff `bench`, `signoff_8` |
-| Core clock, func, extracted | 889 ps, slack >= 0 | +34.7 ps at SS, +162.3 at TT, +226.7 at FF | `signoff_8` |
-| Hold, func and shift, extracted | >= 0 | +7.3 ps at SS, +5.2 at TT, +4.1 at FF | `signoff_8` |
-| Setup, shift (10 ns) | >= 0 | +850.6 ps | `signoff_8` |
-| Port register skew, every corner | 5% of the period (44.45 ps) | 32.1 ps at SS, 24.8 at TT, 21.6 at FF | `signoff_8` |
-| Clock pin slew at TT | 60 ps | 33.7 ps | `signoff_8` |
-| Slew, every pin | 320 ps (SDC) | 278.6 ps at SS, 253.0 at TT, 264.5 at FF | `signoff_8` |
-| Static IR drop, tile macros at 4 mW | 3% per rail | 2.40% (16.8 mV) on VSS, 1.76% on VDD | `signoff_8` |
-| Power at TT, workload | no limit set | 72.21 mW, 40.40 in macros, 9.57 in the clock | `signoff_8` |
-| DRC, routing | clean | 0 markers, 0 router markers, no open or short | `signoff_8` |
-| LVS | clean | passes (metal traced to cell pins; ASAP7 has no LVS deck) | `signoff_8` |
-| Global route overflow | 0 | 0 | `signoff_8` |
-| Die area | at most 31,564 um2 | 31,563 um2 (355.32 x 88.83 um) | `signoff_8` |
-| Utilization (cells, taps, macros over core) | 47% at freeze | 46.8% placed, 50.4% final | `signoff_8` |
-| SLVT share of cells | at most 32% | 3.9% | own floorplan check, `signoff_8` |
-| Scan chains | 16, balanced within 10 flops | 16 of 610 to 611 flops, reg_clk flops ahead of the lockup latch | own checks, `signoff_8` |
-| Floorplan, pins, layers, macro tracks | as specified | 42 of 42 floorplan checks pass | `signoff_8` |
-| Planned size | about 48,000 cells | 51,729 at synthesis, 48,218 logic cells routed, 61,641 placed cells with 8,796 hold buffers | `signoff_8` |
-| Hold cells (own target) | at most 4,000 and 320 um2 | 3,641 (2,147 `HB2xp67`, 1,494 `HB4xp67`), 309.0 um2; `signoff_8`: 8,796 `BUFx2`, 641.2 um2 | `make hold-cells` on `signoff_9` |
-| Setup at SS (own target of the hold work) | at least +20 ps | +19.97 ps (not met) | `signoff_9` |
-| Power at TT (own target of the hold work) | at most 72.21 mW | 71.21 mW | `signoff_9` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30, 18 of 20 | `signoff_8` |
-| Line and branch coverage | 90% | 100% lines, 100% branches | `signoff_8` |
-| Equivalence, gate simulation, crossings, structure | pass | pass | `signoff_8` |
-| Scan shift through every chain | 16 chains shift | passes, 16 chains, 9,772 scan flops | own check, `signoff_8` |
-| Four-state run, control outputs after reset | no unknown | passes | own check, `signoff_8` |
-| Alignment network, routed path to each load over its distance from the driver | at most 1.5 | passes: 0 of the 20 longest nets over, worst 1.50 (6.28 um for 4.20) | own check, `signoff_8` |
-| Alignment network, routed length over the pins' half perimeter (fan-out, for information) | not bounded | up to 1.52 | own check, `signoff_8` |
-| Hand-off views read back | pass | passes | own check, `signoff_8` |
+| Throughput | 4 pixels per cycle | 4.0 | signoff `bench`, `signoff_10` |
+| Latency, input to output beat | 48 cycles | 46 | signoff `bench`, `signoff_10` |
+| Core clock, func, extracted | 889 ps, slack >= 0 | +28.16 ps at SS, +169.2 at TT, +236.0 at FF | `signoff_10` |
+| Hold, func and shift, extracted | >= 0 | +8.7 ps at SS, +10.3 at TT, +4.0 at FF | `signoff_10` |
+| Setup, shift (10 ns) | >= 0 | +851.5 ps | `signoff_10` |
+| Port register skew, every corner | 5% of the period (44.45 ps) | 35.0 ps at SS, 32.9 at TT, 31.7 at FF | `signoff_10` |
+| Clock pin slew at TT | 60 ps | 33.4 ps | `signoff_10` |
+| Slew, every pin | 320 ps (SDC) | 281.5 ps at SS, 255.1 at TT, 266.7 at FF | `signoff_10` |
+| Static IR drop, tile macros at 4 mW | 3% per rail | 1.92% (13.4 mV) on VSS, 1.75% on VDD | `signoff_10` |
+| Power at TT, workload | no limit set | 71.21 mW, 40.40 in macros, 9.54 in the clock | `signoff_10` |
+| Power at TT (own target of the hold work) | at most 72.21 mW (`signoff_8`) | 71.21 mW, -1.00 mW against `signoff_8` | `signoff_10` |
+| Hold cells (own target of the hold work) | at most 4,000 and 320 um2 | 3,641 (2,147 `HB2xp67`, 1,494 `HB4xp67`), 309.0 um2; `signoff_8`: 8,796 `BUFx2`, 641.2 um2 | `make hold-cells` on `signoff_10` |
+| Setup at SS (own target of the hold work) | at least +20 ps | +28.16 ps | `signoff_10` |
+| DRC, routing | clean | 0 markers, 0 router markers, no open or short | `signoff_10` |
+| LVS | clean | passes (metal traced to cell pins; ASAP7 has no LVS deck) | `signoff_10` |
+| Global route overflow | 0 | 0 | `signoff_10` |
+| Die area | at most 31,564 um2 | 31,563 um2 (355.32 x 88.83 um) | `signoff_10` |
+| Utilization (cells, taps, macros over core) | 47% at freeze | 46.8% placed, 49.4% final | `signoff_10` |
+| SLVT share of cells | at most 32% | 3.9% | own floorplan check, `signoff_10` |
+| Scan chains | 16, balanced within 10 flops | 16 of 610 to 611 flops, reg_clk flops ahead of the lockup latch | own checks, `signoff_10` |
+| Floorplan, pins, layers, macro tracks | as specified | 42 of 42 floorplan checks pass | `signoff_10` |
+| Planned size | about 48,000 cells | 51,729 at synthesis, 48,218 logic cells routed, 56,534 placed cells with 3,641 hold cells | `signoff_10` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30, 18 of 20 | `signoff_10` |
+| Line and branch coverage | 90% | 100% lines, 100% branches | `signoff_10` |
+| Equivalence, gate simulation, crossings, structure | pass | pass | `signoff_10` |
+| Scan shift through every chain | 16 chains shift | passes, 16 chains, 9,772 scan flops | own check, `signoff_10` |
+| Four-state run, control outputs after reset | no unknown | passes | own check, `signoff_10` |
+| Alignment network, routed path to each load over its distance from the driver | at most 1.5 | passes: 0 of the 20 longest nets over, worst 1.46 (`net2987`) | own check, `signoff_10` |
+| Clock report at the tree and routed | runs at every corner | passes: worst port register 30.7 ps at SS on the report's global route, 35.0 ps routed | own check, `signoff_10` |
+| Hand-off views read back | pass | passes | own check, `signoff_10` |
 
 The first routed run (`runs/signoff_2.rst`) missed setup by 44.3 ps, shift hold on 707 endpoints and
 the drop at 3.12%; the second (`runs/signoff_3.rst`) closed those; `signoff_4` closed port skew, slew
 and setup margin and left one hold miss, which the ECO stage of `signoff_5` closed; `signoff_6` is the
 first fresh-clone make whose sign-off has only the mutants open, `signoff_7` the first whose own
-checks all pass, and `signoff_8` repeats it from the same stage inputs on another machine. Figures name the run that made
-them. SRAM views are typical only, with a 10% derate, so slack on paths through the macros is an
+checks all pass, and `signoff_8` repeats it from the same stage inputs on another machine;
+`signoff_9` brought the hold repair at its causes and missed setup at SS by 0.03 ps and its clock report
+at the tree, which `signoff_10` closed. Figures name the run that made them. SRAM views are typical only, with a 10% derate, so slack on paths through the macros is an
 estimate.
 
 ## Hand-off views
