@@ -19,8 +19,10 @@ nets over the pairs, and the line macros in the east band.
 **Release 1.2 is the release, and it is not signed off.** Release 1.2 is commit 0c25e4b, the build
 of the closure run `signoff_10` (`runs/signoff_10.rst`), and `signoff run --release` on that build
 gives SIGNOFF FAIL on the mutant count alone, since the release bars allow no open item
-(`runs/release_4.rst`). Release 1.1 (commit e665a12, `runs/release_2.rst`) and release 1.0 (commit
-f31d64d, `runs/release_1.rst`) came before it.
+(`runs/release_4.rst`). The closure run `signoff_11` built the same flow again from a fresh clone on
+another machine, with the same databases and figures and the same release verdict
+(`runs/signoff_11.rst`, `runs/release_5.rst`). Release 1.1 (commit e665a12, `runs/release_2.rst`)
+and release 1.0 (commit f31d64d, `runs/release_1.rst`) came before it.
 
 Release 1.2 has the RTL, outline, pins and macro placement of release 1.1 and repairs hold at its
 causes: hold is repaired once after the clock tree's last edit, the scan chains are stitched along the
@@ -64,9 +66,11 @@ along a net's own guides is not a sure fix (specification, Margins before routin
 The flow is run at 8 threads. On one machine it repeats exactly: `signoff_6` and `signoff_7` wrote
 the same global-route database, `signoff_9` and `signoff_10` the same databases from placement to the
 detailed route, and `signoff_10`'s ECO stage the same database as its trial `eco_6`. Across machines
-of the same kind it does not repeat to the byte: `signoff_8`, on another machine, wrote a different
-global-route database than `signoff_7`, while every figure that sign-off records came out the same.
-The figures in this file are those of `signoff_10`.
+of the same kind it has not always repeated to the byte: `signoff_8`, on another machine, wrote a
+different global-route database than `signoff_7`, while every figure that sign-off records came out
+the same, and `signoff_11`, on another machine again, wrote `signoff_10`'s databases byte for byte
+from synthesis to the ECO stage (1 h 41 min there, against 3 h 44 min). The figures in this file are
+those of `signoff_10`, which `signoff_11` repeats.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
