@@ -523,10 +523,14 @@ with 56,534 placed cells against 61,641 and 71.21 mW at TT against 72.21 (-1.00 
 steps hold 390 cells, register-to-register paths without logic 1,095, paths through logic 826, input
 ports 816 and the SRAM pins 514 (`make hold-cells`). Hold at extraction was +8.7 ps at SS, +10.3 at TT
 and +4.0 at FF, and setup at SS +19.97 ps, which the ECO stage's setup margin now covers (Margins before
-routing). The global route stage adds more `HB2xp67` than in the first trial at that stage (2,147
-against 1,616), not traced further. The closure run `signoff_10` (`runs/signoff_10.rst`), from the same
+routing). The global route stage adds more `HB2xp67` than in the first trial at that stage (2,126
+against 1,616). On the same placement, the port register pass by parents adds 204 to 215 of them and
+takes 79 `HB4xp67` out of the tree stage, for 9.1 ps of port register margin at the tree, and the
+select split adds 3 to 14. The other 292 lie between the trial's scripts, which were not kept, and the
+committed stages before both changes (`runs/hold_5.rst`). The closure run `signoff_10` (`runs/signoff_10.rst`), from the same
 stages with the ECO stage's setup margin, kept the same 3,641 hold cells in 309.0 um2 and 71.21 mW, with
-setup at SS +28.16 ps and hold at +4.0 ps, and is release 1.2.
+setup at SS +28.16 ps and hold at +4.0 ps, and is release 1.2. The closure run `signoff_11`
+(`runs/signoff_11.rst`) repeated its databases byte for byte on another machine.
 Left as they are: the input port registers arrive up to 60 ps after the port budget's reference once
 the derates are counted, and the blend registers' hold reads up to 20 ps worse at extraction than at
 global route.
