@@ -8,32 +8,33 @@ on M5. The supplies are M9 straps. The ports, registers and ordering rules are i
 the function in `spec.rst`.
 
 Release 1.2 carries the views of the closure run `signoff_10` (runs/signoff_10.rst, commit 0c25e4b):
-the same outline, pins, supplies, macro placement and scan ports as before, with the hold repair of
-the specification's Hold buffers section. The figures under Supplies and power grid, Clocks and Timing
-at the ports were read from that run's views, its views check and its sign-off run. The other figures
-were measured on the closure run `signoff_7` (runs/signoff_7.rst, commit 3353bc4), whose outline, pins
-and grid are the same, and were not read again from the new views; the scan chains were stitched anew
-along the tree, and their lengths were read again from the new chain file.
+the same outline, pins, supplies, macro placement and scan ports as release 1.1, with the hold repair
+of the specification's Hold buffers section. The closure run `signoff_11` (runs/signoff_11.rst) built
+the same flow again from a fresh clone on another machine, wrote the same databases from synthesis to
+the ECO stage byte for byte, and gave the same sign-off figures. The figures below were read from
+`signoff_11`'s views, its views check and its sign-off run.
 
 Pins
 ----
 
-Each signal pin is a 0.084 x 0.024 um shape that touches the block's edge. Positions are in um from
-the block's lower left corner.
+Each signal pin is a 0.084 x 0.024 um shape that touches the block's edge. Positions are pin centres
+in um from the block's lower left corner. The global placement stage places the pins within each
+interface's stretch of edge, next to the logic that they serve, so the pins follow the placement.
+Releases 1.1 and 1.2 share one placement (`7_place.odb` with the same MD5) and therefore the same pins.
 
 ===================================== ====== ===== ===== ================
 Interface                             Edge   Layer Pins  Span along edge
 ===================================== ====== ===== ===== ================
-`cur_` upscaled current               west   M4    44    y 47.7 to 73.3
-`mv_` vectors                         west   M4    34    y 58.9 to 86.1
-`reg_` register port                  west   M4    75    y 73.6 to 86.7
-`clk`, `reg_clk`                      west   M4    2     y 73.2, 75.9
-`rst_n`, `reg_rst_n`                  west   M4    2     y 49.0, 86.3
-`treq_` tile requests                 north  M5    50    x 8.4 to 94.9
+`cur_` upscaled current               west   M4    44    y 48.4 to 76.5
+`mv_` vectors                         west   M4    34    y 58.8 to 74.9
+`reg_` register port                  west   M4    75    y 72.3 to 86.7
+`clk`, `reg_clk`                      west   M4    2     y 76.9, 77.8
+`rst_n`, `reg_rst_n`                  west   M4    2     y 78.5, 86.1
+`treq_` tile requests                 north  M5    50    x 16.9 to 89.6
 `fill_` tile fill                     north  M5    269   x 99.1 to 231.9
-`hist_` history write-back            north  M5    68    x 239.1 to 266.0
-`disp_` display                       south  M5    44    x 237.2 to 259.2
-`scan_en`, `scan_in`, `scan_out`      south  M5    33    x 236.0 to 243.4
+`hist_` history write-back            north  M5    68    x 239.6 to 265.7
+`disp_` display                       south  M5    44    x 237.6 to 258.2
+`scan_en`, `scan_in`, `scan_out`      south  M5    33    x 236.0 to 243.9
 ===================================== ====== ===== ===== ================
 
 That is 157 pins on the west edge, 387 on the north edge and 77 on the south edge, 621 in all (410
@@ -54,7 +55,7 @@ width. The abstract obstructs M1 to M9 over the whole block up to x 353.38, so n
 cross it.
 
 The block's own static IR drop is 1.92% (13.4 mV) on `VSS`, the worse rail, and 1.75% (12.3 mV) on
-`VDD` (`signoff_10`), with the supplies ideal at the M9 pins. Each tile macro is charged its Liberty power at the
+`VDD` (`signoff_11`), with the supplies ideal at the M9 pins. Each tile macro is charged its Liberty power at the
 workload plus the 4 mW that the requirements assume, about 7.2 mW in all, and each line macro its
 Liberty power, about 2.9 mW. The parent's drop up to the M9
 pins adds to it, so the parent's share of the 3% per rail is 3% less that figure.
@@ -89,9 +90,15 @@ The arrivals include a `BUFx4_ASAP7_75t_L` driving the clock pin and the 5% earl
 the sign-off constraints. The Liberty views are written without a driving cell on any input, because
 the timing model would otherwise count the driver's delay into every arc, the clock tree path
 included. Their clock tree paths are therefore shorter than the arrivals beside them, and the
-parent's own clock driver comes on top. Without a driver the `clk` registers' arrivals spanned 222.6
-to 462.4 ps at SS, 174.4 to 358.3 ps at TT and 146.0 to 299.9 ps at FF in `signoff_7`, early and late
-derates included; that span was not read again from release 1.2's views.
+parent's own clock driver comes on top. Without a driver the `clk` registers' arrivals span 218.3
+to 453.9 ps at SS, 170.6 to 346.4 ps at TT and 142.6 to 287.2 ps at FF, early and late derates
+included.
+
+The hand-off SDC's port delays hold for a `BUFx4_ASAP7_75t_L` on the clock pins only. Behind a
+`BUFx2_ASAP7_75t_L` the registers are clocked about 18 ps later at SS, and `scan_in[9]` then misses
+hold by 5.6 ps against those delays, while the block's own worst hold moves by at most 0.12 ps
+(runs/views_2.rst). A parent with another driver must therefore time the ports from the Liberty views
+with its own driver.
 
 Resets
 ------
@@ -160,16 +167,23 @@ shift FF     870.4             4.8               870.4             18.6         
 
 In `func` the worst port setup slack lies on the input `treq_ready` at SS and TT and on `hist_tready`
 at FF, and the worst port hold slack on `scan_in[9]` at every corner (`scan_en` is held by case
-analysis and has no path); these ports were read from `signoff_10`'s port slack reports. The ports
-that bind in `shift` were named for `signoff_7` and not read again. The views check compares the
-block's worst setup at SS and worst hold with the sign-off run (28.161 ps in both, and 4.017 ps in
-both); a port-by-port comparison with the paths that sign-off lists was made for `signoff_4` and not
-repeated for this run. In the
-`shift` mode the block's worst hold differs from sign-off's because of the registers behind the clock
-gates, as described below.
+analysis and has no path). In `shift` the worst setup at a port is the 889 ps bound on `rst_n` at every
+corner, and the worst port hold lies on `reg_wdata[5]` at SS, `reg_addr[2]` at TT and `reg_addr[6]` at
+FF. The views check compares the block's worst setup at SS and worst hold with the sign-off run
+(28.161 ps in both, and 4.017 ps in both).
+
+Port by port, against the one path for each endpoint that sign-off lists, every output slack agrees to
+within 0.002 ps in both modes at every corner. That is 198 of the 211 outputs, since `treq_data[6]` to
+`treq_data[18]` are tied low and have no timed path in either. Every input
+slack agrees to within 0.004 ps, save the hold slack of `disp_tready`, which is 1.7 ps lower in the
+views at SS and 1.0 ps lower at TT in both modes, because none of the paths that sign-off lists from
+`disp_tready` is that input's worst hold path. In `shift` the views time no path at `scan_in[7]` to
+`scan_in[15]` and `scan_out[6]` to `scan_out[15]`, whose flops lie behind the clock gates (below).
+Sign-off times them, and its worst hold at a scan port in `shift` is 12.3 ps at SS on `scan_in[9]`.
+The block's worst hold in `shift` differs from sign-off's for the same reason.
 
 Paths that start or end at an SRAM macro take a 10% derate, because the macros have typical views
-only, so every slack on such a path is an estimate. In `signoff_10` the worst `func` setup lies at SS
+only, so every slack on such a path is an estimate. The worst `func` setup lies at SS
 on the enable of line 1's current regfile read clock gate, from `output_stage.advance`, and at TT and FF
 on port paths from `treq_ready` and `hist_tready`. The worst `func` hold lies at SS and TT on a
 register-to-register path in blend lane 1 and at FF on a path into the write data of tile macro 3, an
@@ -193,9 +207,9 @@ What the views leave out
 * OpenSTA leaves the registers behind the clock gates untimed in the `shift` mode, since an ICG with
   its test enable held at 1 passes no rising edge there. The shift figures above exclude them, and
   sign-off times them separately.
-* The views carry no sign-off miss: the only open sign-off item of `signoff_10` is the mutant count,
-  which is about the bench, not the layout. Port register skew, at most 35.0 ps at SS against
-  44.45 ps, and slew, at most 281.5 ps at SS against 320 ps, pass (runs/signoff_10.rst).
+* The views carry no sign-off miss: the only open sign-off item of `signoff_10` and `signoff_11` is
+  the mutant count, which is about the bench, not the layout. Port register skew, at most 35.0 ps at
+  SS against 44.45 ps, and slew, at most 281.5 ps at SS against 320 ps, pass (runs/signoff_11.rst).
 
 Building the hand-off views
 ---------------------------

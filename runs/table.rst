@@ -15,8 +15,13 @@ change that is not in the flow. ``signoff_8`` is a fresh clone of e665a12 on ano
 stage inputs as ``signoff_7``. The ``hold_2`` trials ran the clock tree and global route stages of
 f920ae3's flow, in earlier versions that the record describes, on ``signoff_8``'s placement, and
 ``hold_3`` carried trial 2's database through routing and sign-off. ``eco_6`` ran the ECO stage of
-0c25e4b on a copy of ``signoff_9``'s routed database, with slack from the stage's own extraction. ``assertions_1`` ran synthesis alone, and its area is that of the
-synthesized standard cells.
+0c25e4b on a copy of ``signoff_9``'s routed database, with slack from the stage's own extraction.
+``assertions_1`` ran synthesis alone, and its area is that of the synthesized standard cells.
+``signoff_11`` is a fresh clone of 336f6f2 (the flow of 0c25e4b) on another machine. The ``hold_5``
+rows ran the tree and global route stages of 1f8ff7d and 336f6f2 in combination on ``signoff_11``'s
+placement, the mixed rows with one stage of each, and their hold is the worse of SS and FF.
+``views_2`` timed ``signoff_11``'s final database and SPEF with the hand-off SDC and a ``BUFx2`` on the
+clock pins, so its hold is a port path against the SDC's fixed delays.
 
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
 Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps) Overflow DRC   Cells (um2)
@@ -87,4 +92,10 @@ Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps)
 ``eco_6``                    0c25e4b ECO             28.2     0        4.0       n/a      0     n/a
 ``signoff_10`` (extracted)   0c25e4b sign-off        28.2     0        4.0       0        0     8,242
 ``release_4`` (extracted)    0c25e4b release         28.2     0        4.0       0        0     8,242
+``signoff_11`` (extracted)   336f6f2 sign-off        28.2     0        4.0       0        0     8,242
+``release_5`` (extracted)    336f6f2 release         28.2     0        4.0       0        0     8,242
+``hold_5`` old tree, old GR  1f8ff7d global route    27.0     0        8.2       0        n/a   n/a
+``hold_5`` old tree, new GR  mixed   global route    27.5     0        8.0       0        n/a   n/a
+``hold_5`` new tree, old GR  mixed   global route    25.4     0        4.6       0        n/a   n/a
+``views_2`` (BUFx2 on clk)   336f6f2 views           27.9     0        -5.6      n/a      n/a   n/a
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
