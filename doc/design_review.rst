@@ -267,9 +267,11 @@ Findings
        sign-off's mutant runs simulate the netlist that Yosys writes from the RTL read without
        assertions, so they cannot count. Five survivors are proved by k-induction to change no port
        (1, 2, 12, 15 and 19) and two rest on reasoning (8 and 27). The count stays open in
-       `signoff/pending`
+       `signoff/pending`. Two review draws catch 28 and 27 of 30, and two of their survivors show
+       bench gaps that stay open: stripes of at most 8 block rows, and no release of slot 29 with
+       row 7 written last
      - `runs/mutants_2.rst`, `runs/mutants_3.rst`, `runs/assertions_1.rst`, `runs/mutants_4.rst`,
-       `make mutant-proofs`, sign-off `mutants`
+       `runs/mutants_5.rst`, `make mutant-proofs`, sign-off `mutants`
    * - A14
      - In `signoff_8` 8,796 of the 61,641 placed cells (641 um2 of 8,568) are hold buffers, all
        `BUFx2`. Traced to their paths, most repaired endpoints keep 24 to 40 ps of hold slack at
