@@ -31,7 +31,7 @@ The survivors of the two draws, as sign-off names them:
 - Seed 3, control 104: ``rtl/sru_history_fifo.sv:79``, ``rst`` stuck at 0 in ``head_load | rst`` of
   the FIFO head's clock gate.
 
-Four of them were written by hand into copies of 30c4650 outside the repository, each only where
+Five of them were written by hand into copies of 30c4650 (seed 3, 15 into one of 6f27101, with the same RTL) outside the repository, each only where
 sign-off names it (the line 0 wrapper through a parameter of the copy), and ``signoff run
 signoff/sru.toml --only design,bench --out build/sig -j 3`` ran in each copy:
 
@@ -43,13 +43,14 @@ seed 3, 2           ``slot_released_after_rows_written``   12 of 12 (slot 0 rele
                                                            missing, and others)
 seed 3, control 104 ``head_gate_open_in_reset``            12 of 12
 seed 3, 5           none                                   0 of 12: bench and design pass
+seed 3, 15          none                                   0 of 12: bench and design pass
 =================== ====================================== =========================================
 
-The RTL assertions of the specification's internal rules (Verification) catch three of the four, as
+The RTL assertions of the specification's internal rules (Verification) catch three of the five, as
 they caught five of the locked draw's survivors (``runs/assertions_1.rst``). Sign-off's mutant runs do
 not simulate them, so they add nothing to its count.
 
-Two weaknesses of the bench, which the locked testbench cannot take up:
+Weaknesses of the bench, which the locked testbench cannot take up:
 
 - Seed 3, 5 passes every bench run and fires no assertion, so no run releases slot 29 with only its
   row 7 still to be written. The bench's fills arrive in orders that leave that case out for at least
@@ -58,7 +59,12 @@ Two weaknesses of the bench, which the locked testbench cannot take up:
   block row counter never counts past 7, and its bits 3 to 9 never rise, while a stripe may have up to
   1,024 block rows. Line and branch coverage are 100% because the counter's statements all run.
   Sign-off measures no toggle coverage.
+- Seed 3, 15 passes every bench run. With the reset inverted, ``history_busy`` stays 0 outside a reset,
+  so ``STATUS.IDLE`` (``rtl/sru_registers.sv``) reads 1 whenever the settings queue is empty and the
+  current side is idle, even while the history side still works. No bench read of ``STATUS`` lands in
+  such a cycle. Whether such a cycle can occur at all was not proved, so this is either a gap of the
+  bench or an equivalent mutant.
 
-Not written by hand: seed 2's survivor 16 and seed 3's survivor 15. Seed 2, 16 is the kind of the locked draw's survivor 15,
+Not written by hand: seed 2's survivor 16. It is the kind of the locked draw's survivor 15,
 a clock inverted at a gate, which ``tests/formal/fifo_entry_clock`` proves leaves every port unchanged
 for FIFO entry 0, not for the warp's gate.
