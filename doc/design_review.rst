@@ -268,8 +268,8 @@ Findings
        assertions, so they cannot count. Five survivors are proved by k-induction to change no port
        (1, 2, 12, 15 and 19) and two rest on reasoning (8 and 27). The count stays open in
        `signoff/pending`. Two review draws catch 28 and 27 of 30, and their survivors show bench
-       gaps that stay open: stripes of at most 8 block rows, no release of slot 29 with row 7
-       written last, and possibly no `STATUS` read while only the history side is busy
+       gaps that stay open: stripes of at most 8 block rows, no release of slot 29 that waits on
+       a late row 7, and possibly no `STATUS` read while only the history side is busy
      - `runs/mutants_2.rst`, `runs/mutants_3.rst`, `runs/assertions_1.rst`, `runs/mutants_4.rst`,
        `runs/mutants_5.rst`, `make mutant-proofs`, sign-off `mutants`
    * - A14

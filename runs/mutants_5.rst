@@ -53,8 +53,14 @@ not simulate them, so they add nothing to its count.
 Weaknesses of the bench, which the locked testbench cannot take up:
 
 - Seed 3, 5 passes every bench run and fires no assertion, so no run releases slot 29 with only its
-  row 7 still to be written. The bench's fills arrive in orders that leave that case out for at least
-  that slot. Which (slot, row) pairs do occur as the last row before a release was not counted.
+  row 7 still to be written. A copy of 3c1d1ae with one ``$display`` in the release check, which prints
+  the last row written to the banks before each release, ran the bench (``--only bench``, 12 runs,
+  2,985 releases): 351 of the 432 (slot, row) pairs occur as the last row, row 0 and row 8 for every
+  slot and the other rows for 34 to 38 slots each. Slot 29 was released twice with row 7 last, and
+  the assertion still did not fire under the mutant, which suggests that row 7 was then already in
+  the fill entries, whose pending check holds the release back as well. That was not traced. The gap,
+  as far as this shows, is a row 7 of slot 29 that arrives after the other eight have left the fill
+  entries.
 - Seed 3, control 98: the bench's stripes have at most 8 block rows (``model/gen_cases.py``), so the
   block row counter never counts past 7, and its bits 3 to 9 never rise, while a stripe may have up to
   1,024 block rows. Line and branch coverage are 100% because the counter's statements all run.

@@ -53,7 +53,7 @@ gate simulation and crossings. Every one of the project's own checks passes. One
   What limits the count: the seven survivors leave every port unchanged, five of them proved so by
   k-induction (`make mutant-proofs`) and two by reasoning, and the bench sees only the ports. Two
   further draws for a review (`--seed 2` and `3`) catch 28 and 27 of 30, and their survivors show gaps
-  of the bench: stripes of at most 8 block rows, no release of slot 29 with row 7 written last, and
+  of the bench: stripes of at most 8 block rows, no release of slot 29 that waits on a late row 7, and
   possibly no `STATUS` read while only the history side is busy (`runs/mutants_5.rst`).
 
 Nothing is signed off, since sign-off gives SIGNOFF OPEN and only SIGNOFF PASS signs the design off.
