@@ -759,18 +759,26 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 
 # Buffers left without a load
+# They are visited in the order of their names. Sorting the objects themselves sorts their handles'
+# text, which holds the memory address byte by byte from the lowest, so the order of deletion changed
+# with the address layout from run to run, and with it the database slots that the repairs below fill
+# with new cells, which the detailed router follows (runs/repeat_1.rst).
 set removed 0
 set deleted {}
+set buffer_names [lsort -unique [lmap buffer $old_buffers {$buffer getName}]]
 set again 1
 while {$again} {
   set again 0
-  foreach buffer [lsort -unique $old_buffers] {
-    if {[dict exists $deleted $buffer]} continue
+  foreach name $buffer_names {
+    if {[dict exists $deleted $name]} continue
+    set buffer [$block findInst $name]
+    if {$buffer eq "NULL"} {
+      error "old scan buffer $name is not in the database"
+    }
     set output [$buffer findITerm Y]
     set net [$output getNet]
     if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
-    set name [$buffer getName]
-    dict set deleted $buffer 1
+    dict set deleted $name 1
     delete_instance [get_cells $name]
     if {$net ne "NULL"} {
       delete_net [get_nets [$net getName]]
