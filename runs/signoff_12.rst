@@ -55,14 +55,39 @@ The stage wrote `10_eco.odb` all the same, since it read no count after the rout
 views and sign-off went on. Sign-off passed it: `routing` reports 0 violations and 0 shorts, `lvs` 0
 shorts, and `drc` ran its deck on 65 of 324 windows with 0 markers in the judged rules. The
 shorts over the tile macros lie in windows that no draw reaches (`runs/drc_windows_1.rst`), and the
-macros are black boxes with only their LEF pins in sign-off's reading. Whether the router's shorts
-are shorts of the written metal was not checked apart from sign-off's lines above.
+macros are black boxes with only their LEF pins in sign-off's reading. Whether the router's markers
+are in the written metal is read in the next section.
 
 Fix: from 25b4869 the detailed route and ECO stages read the router's last count from their own log
 and stop on any marker, or on a log without a count. On this run's ECO log the check fails with 25
-markers, and it passes on `signoff_11`'s, whose last iteration ends at 0. The flow was not run again
-with it, and nothing in the ECO stage yet steers `net3090` off the power straps when its guided
-route fails.
+markers, and it passes on `signoff_11`'s, whose last iteration ends at 0. The flow ran again with it
+in `signoff_13`, where both routes end at 0 and the check passes in the stages themselves.
+
+The markers in the written metal
+--------------------------------
+
+`scripts/marker_shapes.tcl` reads a routed database and a marker report of the router, and gives for
+each marker whether each net that it names has a wire or via on the marker's layer within 0.04 um of
+its box (a power net by its special wires, a cell by its outline). Run on this build's `10_eco.odb`
+and `10_eco_drc_2.rpt`, it found none of the 25 markers in the database: in each, the net that the
+ECO routed again has no shape at the box::
+
+    markers: 25, 0 with a shape of every source at the box, 25 without
+
+`net3090`'s wire crosses the tile pair on M6 at y 24.912 um from x 94.668 to 133.404, and its only M4
+and M5 pieces lie outside the macros, while the markers put it on M4 at y 24.48 to 24.50 from x 102.5
+to 126.7 and on M5 between the straps at x 110.4 and 126.6. `net8680`, `net8681`, `_06854_` and
+`_06855_` have no shape at their markers either. The GDS (`11_final.gds`, read with KLayout's Python
+module) agrees where it was read: on M4 between x 97.1 and 130.4 and y 24.45 and 24.53 it holds only
+six power via landings, on M5 at x 110.4 to 110.5 and 126.6 to 126.7 only the straps and their vias,
+on M6 at the `fifo.entry[2]` marker only that net's wire and via, and on M3 at the `_06855_` marker
+one wire. So the router's last count named shapes that it did not write, and the layout that sign-off
+passed has no short at those places, which agrees with sign-off's `routing` and `lvs`. The probe was
+seen to tell the two cases apart on the release database (`signoff_11`'s build): of the two markers in
+`tests/cases/marker_shapes/release_10_eco.rpt`, the one between two tile read-data wires on adjacent
+M3 tracks reads as in the metal, and the one that names a third read-data wire past its end as not.
+The routing stages still stop on any count: it is the only reading of the routing rules over the
+whole die that the flow has, and a stop is then read with this probe.
 
 Figures
 -------

@@ -23,7 +23,9 @@ placement, the mixed rows with one stage of each, and their hold is the worse of
 ``views_2`` timed ``signoff_11``'s final database and SPEF with the hand-off SDC and a ``BUFx2`` on the
 clock pins, so its hold is a port path against the SDC's fixed delays. ``signoff_12`` is a fresh clone of
 fb1bb6f (the flow of 0c25e4b) on ``signoff_11``'s machine, whose DRC column counts the router's markers
-after the ECO stage, which sign-off's checks did not report.
+after the ECO stage, which sign-off's checks did not report; at none of the 25 does the written
+database hold a shape of every net that the marker names (``runs/signoff_12.rst``). ``signoff_13`` is a fresh clone of 2dadfe8 on the same
+machine, with no other job beside its stages up to the detailed route.
 
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
 Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps) Overflow DRC   Cells (um2)
@@ -101,4 +103,5 @@ Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps)
 ``hold_5`` new tree, old GR  mixed   global route    25.4     0        4.6       0        n/a   n/a
 ``views_2`` (BUFx2 on clk)   336f6f2 views           27.9     0        -5.6      n/a      n/a   n/a
 ``signoff_12`` (extracted)   fb1bb6f sign-off        21.3     0        3.8       0        25    8,242
+``signoff_13`` (extracted)   2dadfe8 sign-off        28.2     0        4.0       0        0     8,242
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
