@@ -547,6 +547,11 @@ committed stages before both changes (`runs/hold_5.rst`). The closure run `signo
 stages with the ECO stage's setup margin, kept the same 3,641 hold cells in 309.0 um2 and 71.21 mW, with
 setup at SS +28.16 ps and hold at +4.0 ps, and is release 1.2. The closure run `signoff_11`
 (`runs/signoff_11.rst`) repeated its databases byte for byte on another machine.
+Until 6a523fe the clock tree stage deleted the old scan step buffers in an order that followed the
+heap's addresses, so the repair cells could take other database slots from one process to the next and
+the routes then differed (`runs/repeat_1.rst`); from 6a523fe the order goes by name, and the flow
+builds the layout of `signoff_14` (`runs/signoff_14.rst`), with the same cells at the tree, setup at SS
++27.39 ps, hold +3.74 ps, the same 3,641 hold cells and 71.21 mW.
 Left as they are: the input port registers arrive up to 60 ps after the port budget's reference once
 the derates are counted, and the blend registers' hold reads up to 20 ps worse at extraction than at
 global route.

@@ -25,7 +25,8 @@ clock pins, so its hold is a port path against the SDC's fixed delays. ``signoff
 fb1bb6f (the flow of 0c25e4b) on ``signoff_11``'s machine, whose DRC column counts the router's markers
 after the ECO stage, which sign-off's checks did not report; at none of the 25 does the written
 database hold a shape of every net that the marker names (``runs/signoff_12.rst``). ``signoff_13`` is a fresh clone of 2dadfe8 on the same
-machine, with no other job beside its stages up to the detailed route.
+machine, with no other job beside its stages up to the global route. ``signoff_14`` is a fresh clone of
+6a523fe, whose clock tree stage deletes buffers in a fixed order (``runs/repeat_1.rst``).
 
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
 Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps) Overflow DRC   Cells (um2)
@@ -104,4 +105,5 @@ Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps)
 ``views_2`` (BUFx2 on clk)   336f6f2 views           27.9     0        -5.6      n/a      n/a   n/a
 ``signoff_12`` (extracted)   fb1bb6f sign-off        21.3     0        3.8       0        25    8,242
 ``signoff_13`` (extracted)   2dadfe8 sign-off        28.2     0        4.0       0        0     8,242
+``signoff_14`` (extracted)   6a523fe sign-off        27.4     0        3.7       0        0     8,242
 ============================ ======= =============== ======== ======== ========= ======== ===== ============

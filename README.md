@@ -77,20 +77,32 @@ worst 2.71), and an ECO stage that routes the nets over the bound again, a net w
 across the tile macros over guides on its pin box (`runs/eco_4.rst`, `runs/eco_5.rst`). The reroute
 along a net's own guides is not a sure fix (specification, Margins before routing).
 
-The flow is run at 8 threads. On a quiet machine it has repeated exactly: `signoff_6` and `signoff_7` wrote
-the same global-route database, `signoff_9` and `signoff_10` the same databases from placement to the
-detailed route, and `signoff_10`'s ECO stage the same database as its trial `eco_6`. Across machines
-of the same kind it has not always repeated to the byte: `signoff_8`, on another machine, wrote a
-different global-route database than `signoff_7`, while every figure that sign-off records came out
-the same, and `signoff_11`, on another machine again, wrote `signoff_10`'s databases byte for byte
-from synthesis to the ECO stage (1 h 41 min there, against 3 h 44 min). `signoff_12`, a fresh clone
-of fb1bb6f on `signoff_11`'s machine with other jobs running beside it, did not: its clock tree stage
-put 8 repair cells in other slots of the database, with the same cells, places and nets, and the
-routes then parted. Its ECO stage ended with 25 router markers, shorts of the alignment net `net3090`
-to `VSS` over the tile macros among them, and no check stopped on them, sign-off included, whose DRC
-windows miss the macros. From 25b4869 the routing stages stop on any router marker, and the flow has
-not been run again since (`runs/signoff_12.rst`). The figures in this file are those of `signoff_10`,
-which `signoff_11` repeats.
+The flow is run at 8 threads, and the thread count is one of its inputs: one thread gives other repair
+cells at the clock tree (`runs/repeat_1.rst`). Up to commit 6a523fe the flow did not repeat to the byte
+from one process to the next. `signoff_10`, `signoff_11` (another machine) and `signoff_13` (a fresh
+clone of 2dadfe8, `runs/signoff_13.rst`) wrote the same databases, but `signoff_12`, a fresh clone of
+fb1bb6f, parted at the clock tree stage: the same cells, places and nets, with 8 repair cells in other
+slots of the database, after which the routes differed. The cause was the clock tree stage's loop that
+deletes the old scan step buffers: it sorted the objects' handles as text, which follows the heap's
+memory address, and that address changes from process to process. Of eight runs of that stage on one
+placement, four wrote `signoff_11`'s database and four others, with or without other jobs beside them
+(`runs/repeat_1.rst`). From 6a523fe the loop goes by name. Three runs of the stage with different
+environments side by side, and the fresh clones `signoff_14` and `signoff_15` at two more paths, all
+wrote one clock tree database, and both clones wrote one global route database (`runs/signoff_14.rst`).
+Earlier, `signoff_8` had written another global route database than `signoff_7` with the same figures;
+that parting was not traced.
+That database holds release 1.2's cells in other slots, so the flow from 6a523fe routes a layout other
+than release 1.2's: `signoff_14` gives SIGNOFF OPEN on the mutants alone, meets every target of the
+table below (setup +27.39 ps, hold +3.74 ps, 3,641 hold cells, 71.21 mW), and passes every own check,
+but it is not a release, since the integration note's figures are read from release 1.2's views.
+
+`signoff_12`'s ECO stage ended with 25 router markers that no check stopped on. None of them has a
+shape of every net that it names in the written database (`scripts/marker_shapes.tcl`,
+`runs/signoff_12.rst`), and sign-off's routing and LVS found no short, so the router's last count named
+shapes that it did not write. From 25b4869 the routing stages stop on any router marker all the same,
+and the stop has passed in the stages of `signoff_13` and `signoff_14`.
+
+The figures in this file are those of `signoff_10`, which `signoff_11` and `signoff_13` repeat.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -158,7 +170,7 @@ stand-alone SDC for each mode. `make views-check` reads them back in OpenROAD an
 | `tb/` | Self-checking top-level testbench |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration for synthesis and the project's own OpenROAD stages |
-| `scripts/` | The project's own checks: floorplan and scan targets, scan shift, four-state run, long stripes, register edge cases, alignment nets, hold cells traced to their paths, clock report, scan chain description, views read-back, route probe, picture of the routed wires |
+| `scripts/` | The project's own checks: floorplan and scan targets, scan shift, four-state run, long stripes, register edge cases, alignment nets, hold cells traced to their paths, clock report, scan chain description, views read-back, route probe, router markers against the written metal, picture of the routed wires |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `runs/` | Table of runs and a record of each run that decided something |
 
