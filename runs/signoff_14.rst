@@ -82,14 +82,19 @@ signoff_15: a second clone
 --------------------------
 
 A second ``make signoff THREADS=8`` of 6a523fe in a fresh clone at a third path started at 07:37:50,
-with ``signoff_14``'s views, sign-off and own checks running beside it. Its databases, compared as
-they were written:
+with ``signoff_14``'s views, sign-off and own checks running beside it, and was stopped at 08:52 after
+its finish stage, to land between runs; its views, sign-off and own checks did not run. Its
+databases, compared as they were written:
 
 ================================ ================================
 File                             Against ``signoff_14``
 ================================ ================================
 ``8_cts.odb``                    same (a7555b8c)
 ``9_global_route.odb``           same (a2aa442d)
+``10_detail_route.odb``          same (079f5bf6)
+``10_eco.odb``                   same (3454f539), route ends
+                                 with 0 markers
+``11_final.odb``                 same (8fe9787f)
 ================================ ================================
 
 Release

@@ -88,7 +88,8 @@ memory address, and that address changes from process to process. Of eight runs 
 placement, four wrote `signoff_11`'s database and four others, with or without other jobs beside them
 (`runs/repeat_1.rst`). From 6a523fe the loop goes by name. Three runs of the stage with different
 environments side by side, and the fresh clones `signoff_14` and `signoff_15` at two more paths, all
-wrote one clock tree database, and both clones wrote one global route database (`runs/signoff_14.rst`).
+wrote one clock tree database, and both clones wrote the same databases from the clock tree to the
+final one (`runs/signoff_14.rst`).
 Earlier, `signoff_8` had written another global route database than `signoff_7` with the same figures;
 that parting was not traced.
 That database holds release 1.2's cells in other slots, so the flow from 6a523fe routes a layout other
