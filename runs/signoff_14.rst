@@ -6,7 +6,7 @@ to an empty folder, on the machine of ``signoff_11`` to ``signoff_13``, from 06:
 50 min). Commit 6a523fe differs from 2dadfe8 (``signoff_13``) in one place of the flow: the clock tree
 stage deletes the old scan step buffers in the order of their names (``runs/repeat_1.rst``). Beside it
 ran ``.ci/run`` in another fresh clone of 6a523fe with an empty ``HOME`` (06:37:32 to 06:57:16, 1,184 s,
-passed: 42 model and check tests, every step of ``make test``), and from 07:37:50 a second fresh clone
+exit 0, its last step the 42 floorplan checks), and from 07:37:50 a second fresh clone
 of 6a523fe at a third path (``signoff_15`` below). The make exited 0.
 
 Databases
