@@ -283,7 +283,7 @@ Findings
      - Hold is repaired once after the tree's last edit, the chains are stitched again along the
        tree, and hold repair alone takes the hold buffers (specification, Hold buffers). Hold cells
        are held to 4,000 and 320 um2
-     - `runs/hold_2.rst`, `runs/hold_3.rst`, `runs/hold_4.rst`, `runs/signoff_9.rst`, `runs/signoff_10.rst`
+     - `runs/hold_2.rst`, `runs/hold_3.rst`, `runs/hold_4.rst`, `runs/signoff_9.rst`, `runs/signoff_10.rst`, `runs/signoff_16.rst`
        (3,641 hold cells, 309.0 um2), `make hold-cells`
    * - A15
      - A stripe of 4 block rows followed by another: the first block row of the second stripe uses

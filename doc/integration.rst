@@ -7,12 +7,13 @@ motion estimator to the west. Signal pins lie on the west edge on M4 and on the 
 on M5. The supplies are M9 straps. The ports, registers and ordering rules are in `interface.rst`, and
 the function in `spec.rst`.
 
-Release 1.2 carries the views of the closure run `signoff_10` (runs/signoff_10.rst, commit 0c25e4b):
-the same outline, pins, supplies, macro placement and scan ports as release 1.1, with the hold repair
-of the specification's Hold buffers section. The closure run `signoff_11` (runs/signoff_11.rst) built
-the same flow again from a fresh clone on another machine, wrote the same databases from synthesis to
-the ECO stage byte for byte, and gave the same sign-off figures. The figures below were read from
-`signoff_11`'s views, its views check and its sign-off run.
+Release 1.3 carries the views of the closure run `signoff_16` (runs/signoff_16.rst, commit 093795a):
+the same outline, pins, supplies, macro placement and scan ports as releases 1.1 and 1.2, with the
+hold repair of the specification's Hold buffers section, from a flow that writes the same databases
+from one run to the next. Its routes differ from release 1.2's, so its port delays, arrivals and slack
+differ by a few picoseconds. The closure run `signoff_14` (runs/signoff_14.rst) wrote the same
+databases and views, but for time stamps. The figures below were read from `signoff_16`'s views, its
+views check and its sign-off run (runs/views_3.rst).
 
 Pins
 ----
@@ -20,7 +21,8 @@ Pins
 Each signal pin is a 0.084 x 0.024 um shape that touches the block's edge. Positions are pin centres
 in um from the block's lower left corner. The global placement stage places the pins within each
 interface's stretch of edge, next to the logic that they serve, so the pins follow the placement.
-Releases 1.1 and 1.2 share one placement (`7_place.odb` with the same MD5) and therefore the same pins.
+Releases 1.1, 1.2 and 1.3 share one placement (`7_place.odb` with the same MD5) and therefore the same
+pins.
 
 ===================================== ====== ===== ===== ================
 Interface                             Edge   Layer Pins  Span along edge
@@ -54,8 +56,8 @@ parent's M9 straps take the block's pitch and offsets and run onto the pin strap
 width. The abstract obstructs M1 to M9 over the whole block up to x 353.38, so no other parent wire may
 cross it.
 
-The block's own static IR drop is 1.92% (13.4 mV) on `VSS`, the worse rail, and 1.75% (12.3 mV) on
-`VDD` (`signoff_11`), with the supplies ideal at the M9 pins. Each tile macro is charged its Liberty power at the
+The block's own static IR drop is 1.91% (13.4 mV) on `VSS`, the worse rail, and 1.75% (12.3 mV) on
+`VDD` (`signoff_16`), with the supplies ideal at the M9 pins. Each tile macro is charged its Liberty power at the
 workload plus the 4 mW that the requirements assume, about 7.2 mW in all, and each line macro its
 Liberty power, about 2.9 mW. The parent's drop up to the M9
 pins adds to it, so the parent's share of the 3% per rail is 3% less that figure.
@@ -78,27 +80,28 @@ of its corner, since the tree is the same and every register is clocked in both 
 Clock       Corner  Mean register arrival    Reference register,      Liberty clock tree path,
                     (ps)                     early and late (ps)      min and max, rise (ps)
 =========== ======= ======================== ======================== =========================
-`clk`       SS      387.3                    359.5, 415.1             229.8, 432.3
-`clk`       TT      292.8                    272.6, 313.1             179.6, 329.9
-`clk`       FF      239.5                    223.6, 255.4             150.1, 273.6
-`reg_clk`   SS      76.5                     70.3, 82.8               60.6, 70.4
-`reg_clk`   TT      57.4                     52.9, 61.9               46.4, 54.1
-`reg_clk`   FF      46.4                     43.0, 49.9               38.3, 45.0
+`clk`       SS      387.5                    362.3, 412.8             230.6, 431.9
+`clk`       TT      293.0                    272.5, 313.4             180.1, 329.5
+`clk`       FF      239.6                    223.2, 256.1             150.5, 274.0
+`reg_clk`   SS      76.5                     70.3, 82.6               60.5, 70.1
+`reg_clk`   TT      57.3                     52.9, 61.8               46.3, 53.8
+`reg_clk`   FF      46.3                     42.9, 49.8               38.2, 44.7
 =========== ======= ======================== ======================== =========================
 
 The arrivals include a `BUFx4_ASAP7_75t_L` driving the clock pin and the 5% early and late derates of
 the sign-off constraints. The Liberty views are written without a driving cell on any input, because
 the timing model would otherwise count the driver's delay into every arc, the clock tree path
 included. Their clock tree paths are therefore shorter than the arrivals beside them, and the
-parent's own clock driver comes on top. Without a driver the `clk` registers' arrivals span 218.3
-to 453.9 ps at SS, 170.6 to 346.4 ps at TT and 142.6 to 287.2 ps at FF, early and late derates
+parent's own clock driver comes on top. Without a driver the `clk` registers' arrivals span 219.1
+to 453.5 ps at SS, 171.1 to 346.0 ps at TT and 143.0 to 287.7 ps at FF, early and late derates
 included.
 
 The hand-off SDC's port delays hold for a `BUFx4_ASAP7_75t_L` on the clock pins only. Behind a
-`BUFx2_ASAP7_75t_L` the registers are clocked about 18 ps later at SS, and `scan_in[9]` then misses
-hold by 5.6 ps against those delays, while the block's own worst hold moves by at most 0.12 ps
-(runs/views_2.rst). A parent with another driver must therefore time the ports from the Liberty views
-with its own driver.
+`BUFx2_ASAP7_75t_L` the registers are clocked later, and `scan_in[9]` then misses hold by 3.0 ps at SS
+against those delays; behind a `BUFx12f_ASAP7_75t_L` they are clocked earlier, and the setup of the
+input port paths falls to +23.76 ps at SS. The block's own worst hold moves by at most 0.12 ps
+(`make driver-study`, runs/views_3.rst). A parent with another driver must therefore time the ports
+from the Liberty views with its own driver.
 
 Stripes
 -------
@@ -152,7 +155,7 @@ order, its clock, and the buffers that hold repair put on the chain.
 
 Both clocks are shifted at 100 MHz from one tester clock, in phase at the pins. In chain 0 the last
 `reg_clk` flop feeds `scan_lockup`, a DLLx1 latch on `reg_clk` that is open while `reg_clk` is low. The
-`clk` tree arrives about 311 ps after the `reg_clk` tree (mean arrivals of 387.3 and 76.5 ps at SS), so
+`clk` tree arrives about 311 ps after the `reg_clk` tree (mean arrivals of 387.5 and 76.5 ps at SS), so
 the latch holds the bit through the high phase and the first `clk` flop takes it at the next rising
 edge, half a period later. The shift SDC gives the scan ports 2.0 ns from the mean arrival of `clk`.
 
@@ -168,36 +171,38 @@ closure run's sign-off.
 Mode  Corner Block setup (ps)  Block hold (ps)   Port setup (ps)   Port hold (ps)    Sign-off setup,
                                                                                      hold (ps)
 ===== ====== ================= ================= ================= ================= =================
-func  SS     28.2              8.7               35.3              12.3              28.2, 8.7
-func  TT     169.2             10.3              169.2             15.9              169.2, 10.3
-func  FF     236.0             4.0               236.0             17.1              236.0, 4.0
-shift SS     851.5             21.4              851.5             49.7              851.5, 8.7
-shift TT     863.2             12.9              863.2             30.1              863.2, 10.3
-shift FF     870.4             4.8               870.4             18.6              870.4, 4.0
+func  SS     27.4              8.5               37.0              15.0              27.4, 8.5
+func  TT     168.2             9.4               168.2             15.8              168.2, 9.4
+func  FF     236.5             3.7               236.5             16.7              236.5, 3.7
+shift SS     851.3             21.2              851.3             47.6              851.3, 8.5
+shift TT     863.1             12.7              863.1             28.9              863.1, 9.4
+shift FF     870.3             4.6               870.3             18.2              870.3, 3.7
 ===== ====== ================= ================= ================= ================= =================
 
 In `func` the worst port setup slack lies on the input `treq_ready` at SS and TT and on `hist_tready`
 at FF, and the worst port hold slack on `scan_in[9]` at every corner (`scan_en` is held by case
 analysis and has no path). In `shift` the worst setup at a port is the 889 ps bound on `rst_n` at every
-corner, and the worst port hold lies on `reg_wdata[5]` at SS, `reg_addr[2]` at TT and `reg_addr[6]` at
-FF. The views check compares the block's worst setup at SS and worst hold with the sign-off run
-(28.161 ps in both, and 4.017 ps in both).
+corner, and the worst port hold lies on `reg_wdata[15]` at every corner. The views check compares the
+block's worst setup at SS and worst hold with the sign-off run (27.395 ps in both, and 3.743 ps in
+both).
 
 Port by port, against the one path for each endpoint that sign-off lists, every output slack agrees to
-within 0.002 ps in both modes at every corner. That is 198 of the 211 outputs, since `treq_data[6]` to
-`treq_data[18]` are tied low and have no timed path in either. Every input
-slack agrees to within 0.004 ps, save the hold slack of `disp_tready`, which is 1.7 ps lower in the
-views at SS and 1.0 ps lower at TT in both modes, because none of the paths that sign-off lists from
-`disp_tready` is that input's worst hold path. In `shift` the views time no path at `scan_in[7]` to
+within 0.002 ps in both modes at every corner (`scripts/port_compare.py`, runs/views_3.rst). That is
+198 of the 211 outputs, since `treq_data[6]` to `treq_data[18]` are tied low and have no timed path in
+either. Every input slack that sign-off lists a path for agrees to within 0.003 ps, save the hold slack
+of `disp_tready`, which is 1.4 ps lower in the views at SS and 0.9 ps lower at TT in both modes,
+because none of the paths that sign-off lists from `disp_tready` is that input's worst hold path. For
+38 to 101 input figures a mode and corner, the hold of inputs such as `cur_tdata[0]` among them,
+sign-off lists no path, and they were not compared. In `shift` the views time no path at `scan_in[7]` to
 `scan_in[15]` and `scan_out[6]` to `scan_out[15]`, whose flops lie behind the clock gates (below).
-Sign-off times them, and its worst hold at a scan port in `shift` is 12.3 ps at SS on `scan_in[9]`.
+Sign-off times them, and its worst hold at a scan port in `shift` is 15.0 ps at SS on `scan_in[9]`.
 The block's worst hold in `shift` differs from sign-off's for the same reason.
 
 Paths that start or end at an SRAM macro take a 10% derate, because the macros have typical views
 only, so every slack on such a path is an estimate. The worst `func` setup lies at SS
 on the enable of line 1's current regfile read clock gate, from `output_stage.advance`, and at TT and FF
 on port paths from `treq_ready` and `hist_tready`. The worst `func` hold lies at SS and TT on a
-register-to-register path in blend lane 1 and at FF on a path into the write data of tile macro 3, an
+register-to-register path in blend lane 3 and at FF on a path into the write data of tile macro 3, an
 estimate by the above. The port paths run between a pin and a register. The IR drop above, with its
 7.2 mW per tile macro, and the power in the macros rest on the same typical views and are estimates
 too.
@@ -218,9 +223,9 @@ What the views leave out
 * OpenSTA leaves the registers behind the clock gates untimed in the `shift` mode, since an ICG with
   its test enable held at 1 passes no rising edge there. The shift figures above exclude them, and
   sign-off times them separately.
-* The views carry no sign-off miss: the only open sign-off item of `signoff_10` and `signoff_11` is
-  the mutant count, which is about the bench, not the layout. Port register skew, at most 35.0 ps at
-  SS against 44.45 ps, and slew, at most 281.5 ps at SS against 320 ps, pass (runs/signoff_11.rst).
+* The views carry no sign-off miss: the only open sign-off item of `signoff_16` is the mutant count,
+  which is about the bench, not the layout. Port register skew, at most 34.2 ps at SS against
+  44.45 ps, and slew, at most 286.2 ps at FF against 320 ps, pass (runs/signoff_16.rst).
 
 Building the hand-off views
 ---------------------------

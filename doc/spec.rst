@@ -551,7 +551,9 @@ Until 6a523fe the clock tree stage deleted the old scan step buffers in an order
 heap's addresses, so the repair cells could take other database slots from one process to the next and
 the routes then differed (`runs/repeat_1.rst`); from 6a523fe the order goes by name, and the flow
 builds the layout of `signoff_14` (`runs/signoff_14.rst`), with the same cells at the tree, setup at SS
-+27.39 ps, hold +3.74 ps, the same 3,641 hold cells and 71.21 mW.
++27.39 ps, hold +3.74 ps, the same 3,641 hold cells and 71.21 mW. The closure run `signoff_16`
+(`runs/signoff_16.rst`), a fresh clone of 093795a, wrote `signoff_14`'s databases byte for byte and is
+release 1.3.
 Left as they are: the input port registers arrive up to 60 ps after the port budget's reference once
 the derates are counted, and the blend registers' hold reads up to 20 ps worse at extraction than at
 global route.

@@ -122,6 +122,22 @@ hold-cells-test:
 	$(call hold_fails,columns,func_FF=$(HOLD_CASES)/no_class.tsv,holds no trace)
 	$(call hold_fails,sessions,func_FF=$(HOLD_CASES)/two.tsv func_SS=$(HOLD_CASES)/three.tsv,traced other cells)
 
+# CLOCK PIN DRIVER STUDY
+# Worst slack of the hand-off views against each corner's hand-off SDC with three clock pin drivers
+# (scripts/driver_study.tcl), one OpenSTA session a corner. Fails unless each corner prints its six
+# result lines and no error. DRIVER_VIEWS=/tmp/none shows it failing on missing views.
+DRIVER_VIEWS ?= $(VIEWS)
+
+driver-study:
+	mkdir -p build/checks/driver
+	@status=0; for corner in SS TT FF; do \
+	  log=build/checks/driver/driver_$$corner.log; \
+	  VIEWS=$(DRIVER_VIEWS) CORNER=$$corner sta -no_init -exit scripts/driver_study.tcl > $$log 2>&1; \
+	  if grep -q "^Error" $$log || [ "$$(grep -c '^DRIVER' $$log)" != 6 ]; then \
+	    echo "driver-study: $$corner failed, see $$log"; tail -3 $$log; status=1; \
+	  else grep '^DRIVER' $$log; fi; \
+	done; exit $$status
+
 # PICTURE OF THE ROUTED WIRES
 # The layout viewer runs without a display (offscreen).
 WIRES_DATABASE ?= $(BUILD)/11_final.odb
@@ -132,4 +148,4 @@ wires-picture:
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) WIRES_DATABASE=$(WIRES_DATABASE) \
 	  WIRES_PICTURE=$(WIRES_PICTURE) openroad -exit -no_init -threads 2 scripts/wires_picture.tcl
 
-.PHONY: scan-shift four-state long-stripes long-stripes-test register-edges register-edges-test align-nets align-nets-test hold-cells hold-cells-test wires-picture
+.PHONY: scan-shift four-state long-stripes long-stripes-test register-edges register-edges-test align-nets align-nets-test hold-cells hold-cells-test driver-study wires-picture

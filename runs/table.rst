@@ -26,7 +26,10 @@ fb1bb6f (the flow of 0c25e4b) on ``signoff_11``'s machine, whose DRC column coun
 after the ECO stage, which sign-off's checks did not report; at none of the 25 does the written
 database hold a shape of every net that the marker names (``runs/signoff_12.rst``). ``signoff_13`` is a fresh clone of 2dadfe8 on the same
 machine, with no other job beside its stages up to the global route. ``signoff_14`` is a fresh clone of
-6a523fe, whose clock tree stage deletes buffers in a fixed order (``runs/repeat_1.rst``).
+6a523fe, whose clock tree stage deletes buffers in a fixed order (``runs/repeat_1.rst``), and
+``signoff_16`` a fresh clone of 093795a (the flow of 6a523fe) that wrote its databases byte for byte
+and is release 1.3. ``views_3`` timed ``signoff_16``'s views with their hand-off SDC and a ``BUFx2``
+on the clock pins, as ``views_2`` did on release 1.2's.
 
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
 Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps) Overflow DRC   Cells (um2)
@@ -106,4 +109,7 @@ Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps)
 ``signoff_12`` (extracted)   fb1bb6f sign-off        21.3     0        3.8       0        25    8,242
 ``signoff_13`` (extracted)   2dadfe8 sign-off        28.2     0        4.0       0        0     8,242
 ``signoff_14`` (extracted)   6a523fe sign-off        27.4     0        3.7       0        0     8,242
+``signoff_16`` (extracted)   093795a sign-off        27.4     0        3.7       0        0     8,242
+``release_6`` (extracted)    093795a release         27.4     0        3.7       0        0     8,242
+``views_3`` (BUFx2 on clk)   093795a views           27.1     0        -3.0      n/a      n/a   n/a
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
