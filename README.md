@@ -26,7 +26,8 @@ e665a12, `runs/release_2.rst`) and release 1.0 (commit f31d64d, `runs/release_1.
 Release 1.3 has the RTL, outline, pins, macro placement and stages of release 1.2 but one change: the
 clock tree stage deletes the old scan step buffers in the order of their names, so that the flow writes
 the same databases from one run to the next (`runs/repeat_1.rst`, below). Its routes therefore differ
-from release 1.2's, with the same cells and places, and its figures differ by a few picoseconds. Like
+from release 1.2's, from a clock tree database with the same cells, places and nets, and its
+figures differ by a few picoseconds. Like
 release 1.2 it repairs hold at its causes: hold is repaired once after the clock tree's last edit, the
 scan chains are stitched along the tree, hold repair alone takes the kit's hold buffers, late port
 register leaves that share a parent move together, select nets with loads on both sides of a tile pair
