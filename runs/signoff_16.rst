@@ -64,8 +64,8 @@ The routed signal wires are those of ``runs/signoff_14_wires.png``, drawn from t
 Release
 -------
 
-This build is release 1.3 (``runs/release_6.rst``). Commit 3971f37, which records the release and adds
-records, the two studies of the views and their make target, ``.ci/run`` in a fresh clone of 3971f37
-with an empty ``HOME`` ran from 11:00:47 to 11:16:27 (940 s) and exited 0, its last step the 42
-floorplan checks. The integration note's figures were read from its
-views, its views check and its sign-off run (``runs/views_3.rst``).
+This build is release 1.3 (``runs/release_6.rst``). The integration note's figures were read from
+its views, its views check and its sign-off run (``runs/views_3.rst``). Commit 3971f37 records the
+release and adds the two studies of the views with their make target; ``.ci/run`` in a fresh clone of
+3971f37 with an empty ``HOME`` ran from 11:00:47 to 11:16:27 (940 s) and exited 0, its last step the
+42 floorplan checks.
