@@ -61,3 +61,14 @@ to 101 input figures a mode and corner (the clock pins and the hold of inputs su
 were timed in the views with nothing to compare. In ``shift`` the views time no path at
 ``scan_out[6]`` to ``scan_out[15]`` and ``scan_in[7]`` to ``scan_in[15]``, whose flops lie behind the
 clock gates (integration note, Timing at the ports).
+
+One corner a session
+--------------------
+
+Sign-off's closing notes warn that with several corners loaded a block's fast timing view gets the slow
+corner's clock-to-output, which hides hold misses at the top. The flow writes each Liberty view in an
+OpenROAD session of its own (``flow/views_liberty.tcl``, one run a corner). Read from ``signoff_16``'s
+views, the clock-to-output arc of ``disp_tvalid`` (rise, at the smallest load of 1.44 fF) is 745.8 ps
+at SS, 552.3 ps at TT and 441.5 ps at FF, and the ``clk`` pin's clock tree paths (rise, min and max)
+are 230.6 and 431.9 ps at SS, 180.1 and 329.5 ps at TT and 150.5 and 274.0 ps at FF, so the fast view
+has the fast delays. Only this one output and the clock pin were read.
