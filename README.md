@@ -120,7 +120,7 @@ The figures in this file are those of `signoff_16`, which `signoff_14` repeats.
 | Power at TT (own target of the hold work) | at most 72.21 mW (`signoff_8`) | 71.21 mW, -1.00 mW against `signoff_8` | `signoff_16` |
 | Hold cells (own target of the hold work) | at most 4,000 and 320 um2 | 3,641 (2,147 `HB2xp67`, 1,494 `HB4xp67`), 309.0 um2; `signoff_8`: 8,796 `BUFx2`, 641.2 um2 | `make hold-cells` on `signoff_16` |
 | Setup at SS (own target of the hold work) | at least +20 ps | +27.39 ps | `signoff_16` |
-| DRC, routing | clean | 0 markers, 0 router markers, no open or short; 8 draws of further windows on `signoff_14`'s build (release 1.3's layout) pass, 209 of 324 windows by the project's reading | `signoff_16`, `runs/drc_windows_2.rst` |
+| DRC, routing | clean | 0 markers, 0 router markers, no open or short; 20 draws of further windows on release 1.3's layout pass, 234 of 324 windows by the project's reading | `signoff_16`, `runs/drc_windows_2.rst` |
 | LVS | clean | passes (metal traced to cell pins; ASAP7 has no LVS deck) | `signoff_16` |
 | Global route overflow | 0 | 0 | `signoff_16` |
 | Die area | at most 31,564 um2 | 31,563 um2 (355.32 x 88.83 um) | `signoff_16` |
