@@ -28,8 +28,8 @@ set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # REG_CLK TO CLK
-# The request flag enters a two-flop clk synchronizer, and the address, write data and write flag
-# change on reg_clk with it and stay until it falls. The core side uses them two clk edges after the
+# The request and answered flags each enter a two-flop clk synchronizer, and the address, write data
+# and write flag change on reg_clk with the request and stay until it falls. The core side uses them two clk edges after the
 # request arrives at the earliest, so bound both to one core period.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # Hold has no meaning between asynchronous clocks.

@@ -4,11 +4,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros have a typical view only, so their arcs take 10% each way and their setup 10% more.
+# The SRAM macros have a typical view only, so their arcs take 10% each way and their setup and hold
+# times 10% more. OpenSTA scales a setup time by the late check derate and a hold time by the early one.
 set macros [get_lib_cells {*/fakeram_256x128 */fakeregfile_32x46 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $macros
 set_timing_derate -late 1.10 -cell_delay $macros
 set_timing_derate -late 1.10 -cell_check $macros
+set_timing_derate -early 1.10 -cell_check $macros
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

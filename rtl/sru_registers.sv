@@ -58,15 +58,18 @@ module sru_registers (
   logic [31:0]                 write_data;
   logic                        request;
   logic                        acknowledge;
+  logic                        answered;             // reg_ack high at the last edge
   logic                        done_synchronized;
   logic                        start;
   logic [31:0]                 read_data;
 
   // CORE CLOCK SIDE
   logic                        request_synchronized;
+  logic                        answered_synchronized;
   logic                        done;
   logic                        access;
   logic                        write_access;
+  logic                        write_unanswered;     // written, reg_ack not yet seen
   logic [31:0]                 read_value;
   logic [31:0]                 read_hold;
 
@@ -127,6 +130,17 @@ module sru_registers (
     end
   end
 
+  // The core side learns from this flop that the master has sampled reg_ack high. It is a
+  // registered reg_ack, so that acknowledge set in the cycle that the reset takes effect is never
+  // reported.
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst) begin
+      answered <= 1'b0;
+    end else begin
+      answered <= acknowledge;
+    end
+  end
+
   always_ff @(posedge reg_clk) begin
     if (request & done_synchronized) begin
       read_data <= read_hold;
@@ -157,8 +171,32 @@ module sru_registers (
     .sync_out (request_synchronized)
   );
 
+  // A register-clock reset clears request and acknowledge, and a write that was already performed
+  // here then stands without reg_ack. The master starts it again, so the write stays unanswered until
+  // answered arrives, and its restart is acknowledged without writing a second time. The answer is
+  // taken only with the request low, because answered of the previous access can still be passing
+  // its synchronizer when the next request arrives.
+  sru_synchronizer #(
+    .WIDTH (1)
+  ) answered_synchronizer (
+    .clk      (clk),
+    .rst      (rst),
+    .async_in (answered),
+    .sync_out (answered_synchronized)
+  );
+
   assign access = request_synchronized & ~done & ~rst;
-  assign write_access = access & write_seen;
+  assign write_access = access & write_seen & ~write_unanswered;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_unanswered <= 1'b0;
+    end else if (write_access) begin
+      write_unanswered <= 1'b1;
+    end else if (answered_synchronized & ~request_synchronized) begin
+      write_unanswered <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (~request_synchronized) begin

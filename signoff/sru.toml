@@ -92,7 +92,7 @@ reason = "the unit counts beats within a stripe and a tile, so it reads neither 
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["registers.done", "registers.request"]
+from = ["registers.done", "registers.request", "registers.answered"]
 reason = "single-bit handshake flags, each into a two-flop synchronizer of the other clock"
 
 [[crossing]]
