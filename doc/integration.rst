@@ -132,8 +132,9 @@ then do the following before the unit is used again:
 * write the settings and commit them again, since the queue is empty.
 
 After `reg_rst_n` alone the core keeps its state and registers. An access that was in flight is not
-answered, and the master drops `reg_req` and starts the access again. A write cut off this way may or
-may not have taken effect. The first access after either reset ends is answered normally.
+answered, and the master drops `reg_req` and starts the same access again before any other. A write
+cut off this way then takes effect exactly once, by the rule of the interface's Register handshake
+section. The first access after either reset ends is answered normally.
 
 Scan
 ----

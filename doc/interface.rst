@@ -185,6 +185,20 @@ again in the cycle after it sees `reg_ack` low. A write has taken effect in the 
 time `reg_ack` rises, and a read returns the value at some cycle between the request and the
 acknowledge.
 
+An access is answered once `reg_ack` has been high at a rising `reg_clk` edge. The master judges
+this from `reg_ack` alone, also while `reg_rst_n` is low. A register-clock reset takes effect at the
+second `reg_clk` edge that samples `reg_rst_n` low, and from that edge `reg_ack` is low. An access that
+is not answered by then is cut off. The master must drop `reg_req`, and after `reg_rst_n` is released
+it must start the same access again before any other. A cut-off write takes effect exactly once:
+
+* If its request reached the `clk` side, the write took effect there no later than three `clk` cycles
+  after the reset took effect, and its restart is answered without writing again.
+* Otherwise its restart performs it.
+* A core reset between the cut-off write and its restart clears that record, so the restart writes
+  into the registers as the core reset left them.
+
+A cut-off read is performed again by its restart.
+
 Where requests meet
 -------------------
 
@@ -231,10 +245,9 @@ A core reset while an input beat waits for its ready      The beat is not taken.
 Register access during a core reset                       Not answered until the core leaves reset, then
                                                           completed once. An access answered before the
                                                           reset completes with its data.
-Register access during a register-clock reset             Not answered. The master must drop `reg_req`
-                                                          and start the access again after `reg_rst_n` is
-                                                          released. A write cut off this way may or may
-                                                          not have taken effect.
+Register access during a register-clock reset             Cut off, not answered, and started again by the
+                                                          master. A write takes effect exactly once (see
+                                                          Register handshake).
 Both resets at once                                       Each clears its own side. An access in flight is
                                                           not answered and is started again, as for a
                                                           register-clock reset.
