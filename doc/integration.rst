@@ -65,7 +65,7 @@ pins adds to it, so the parent's share of the 3% per rail is 3% less that figure
 Clocks
 ------
 
-`clk` (889 ps) and `reg_clk` (5 ns) are asynchronous to each other and enter on the west edge. In
+`clk` (889 ps) and `reg_clk` (5 ns or longer) are asynchronous to each other and enter on the west edge. In
 scan shift both run at 10 ns from one tester clock. Each has its own tree inside the block, and the
 parent sees only the insertion delay below.
 
@@ -108,11 +108,10 @@ Stripes
 
 A stripe may have up to 1,024 block rows (`STRIPE_ROWS`), and `STRIPE_COLUMN` reaches beyond the
 8K frame's last stripe, column 59. `make long-stripes` runs stripes of 1,024 and 540 block rows and
-stripes at columns 31, 32 and 59 of a 7,680-pixel frame (runs/bench_gaps_1.rst). When a stripe has
-3k + 1 block rows, its last block row and the next stripe's first one use the same 16 slots, so the
-next stripe's first beat waits for its fills, about 240 cycles at a fill latency of 48 to 64
-cycles, against 46 otherwise (`spec.rst`, Slots and fills). Frames of 4,320, 2,160 and 1,080 lines
-have 540, 270 and 135 block rows and never wait.
+stripes at columns 31, 32 and 59 of a 7,680-pixel frame (runs/bench_gaps_1.rst). A stripe of 3k + 1
+or 3k + 2 block rows shares slots with the next stripe's first block rows, which then wait for their
+fills (`spec.rst`, Slots and fills). Frames of 4,320, 2,160 and 1,080 lines have 540, 270 and 135
+block rows and never wait.
 
 Resets
 ------
@@ -159,6 +158,9 @@ Both clocks are shifted at 100 MHz from one tester clock, in phase at the pins. 
 `clk` tree arrives about 311 ps after the `reg_clk` tree (mean arrivals of 387.5 and 76.5 ps at SS), so
 the latch holds the bit through the high phase and the first `clk` flop takes it at the next rising
 edge, half a period later. The shift SDC gives the scan ports 2.0 ns from the mean arrival of `clk`.
+
+In a capture cycle `clk` and `reg_clk` must never pulse together, since the paths between them are
+timed only as asynchronous crossings.
 
 Timing at the ports
 -------------------

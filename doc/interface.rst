@@ -17,7 +17,7 @@ Port                      Dir   Width   Clock     Edge    Meaning
 ========================= ===== ======= ========= ======= =============================================
 `clk`                     in    1                 west    Core clock, 889 ps
 `rst_n`                   in    1       (async)   west    Core reset, active low
-`reg_clk`                 in    1                 west    Register clock, 5 ns, asynchronous to `clk`
+`reg_clk`                 in    1                 west    Register clock, 5 ns or longer
 `reg_rst_n`               in    1       (async)   west    Register-clock reset, active low
 `cur_tvalid`              in    1       `clk`     west    Upscaled current, AXI4-Stream
 `cur_tready`              out   1       `clk`     west
@@ -90,8 +90,8 @@ first beat and `cur_tlast` each line's last beat. Between stripes, that is after
 after a stripe's last beat, a beat without `cur_tuser` is accepted and discarded. Inside a stripe the
 unit counts beats and ignores `cur_tuser` and `cur_tlast`. After a stripe's last beat `cur_tready`
 stays low for up to 40 cycles while the last line is flushed, and the next stripe's first beat is taken
-only after that, so that the 48-cycle latency holds for it too. `cur_tready` is also low whenever the
-history beat that a current beat needs has not yet been warped. A stripe's first beat therefore waits
+only after that, so that the 48-cycle latency holds for it too. The port holds up to two beats ahead
+of their history beats, and `cur_tready` is low while two wait. A stripe's first beats therefore wait
 until a set of settings is committed and the stripe's first vectors and their fills are in. The stripe's
 length comes from the set that the vector unit took for it.
 
@@ -119,9 +119,16 @@ luma and confidence: the pixel at x and y each clamped to the frame.
 Tile fill in
 ~~~~~~~~~~~~
 
-`fill_tready` is high whenever the fill buffer has room. It does not depend on `hist_tready` or
-`disp_tready`, because a history path stalled by the outputs stops reading and leaves both bank pairs
-to the fill writes. A beat is written into the tile buffer only if `fill_tid` is below 48, that slot is
+The fill buffer holds one beat for each bank pair, the pair `(fill_tid + fill_tuser) mod 2`, and one
+more in a skid register. `fill_tready` is low while the skid register is full. Every beat holds its
+pair's entry through the cycle of its verdict, and a beat that is kept holds it until its write,
+which waits for a cycle in which the reads leave that pair free. Beats of one pair in a row are
+therefore taken at one every two cycles. The rate of one current beat per cycle assumes fills whose
+tile rows come in order, tile after tile or interleaved row by row with other tiles. Beats in any
+other order are still written correctly.
+
+`fill_tready` does not depend on `hist_tready` or `disp_tready`, because a history path stalled by
+the outputs stops reading and leaves both bank pairs to the fill writes. A beat is written into the tile buffer only if `fill_tid` is below 48, that slot is
 waiting for fills, `fill_tuser` is below 9 and that row has not yet been accepted. Any other beat (a
 bad slot or row, a duplicate, or a beat for a slot that is not waiting) is accepted and discarded, and
 `FILL_DISCARDS` counts it. A beat for a slot that was freed and requested again is taken as a fill of
@@ -137,7 +144,8 @@ transfer before or after the other. A beat leaves the shared skid FIFO once both
 One port can run at most two transfers ahead of the other, and holds its valid low once it is two
 ahead.
 With no back-pressure and tiles resident, the unit sends one beat per cycle, and a pixel's output beat
-follows its input beat by at most 48 cycles.
+follows its input beat by at most 48 cycles. When the history path had to wait for one of a stripe's
+first tiles, the current stream may pause for up to two cycles in that stripe's first line.
 
 Registers
 ---------
@@ -152,7 +160,7 @@ Address Name             Type  Fields
 0x01    `STATUS`         RO    [0] `ROOM` (queue has a free entry), [2:1] `ENTRIES` (0 to 3 sets in use),
                                [3] `IDLE` (no set in use, and no vector, fill beat or pixel beat held
                                anywhere in the unit)
-0x02    `FILL_DISCARDS`  RC    [15:0] fill beats discarded, saturating; a write clears it
+0x02    `FILL_DISCARDS`  WC    [15:0] fill beats discarded, saturating
 0x03    `FILLS_OWED`     RO    [8:0] fill beats owed: 9 for each request from the cycle the unit
                                forms it (it may still wait for `treq_ready`), less each fill
                                beat accepted for writing
@@ -165,18 +173,24 @@ Address Name             Type  Fields
 0x0A    `WEIGHT_CURVE2`  RW    [4i+3:4i] curve entry `16 + i`
 0x0B    `WEIGHT_CURVE3`  RW    [4i+3:4i] curve entry `24 + i`
 0x0C    `COMMIT`         WO    any write commits the staged set; reads 0
-0x0D    `COMMIT_DROPS`   RC    [7:0] commits ignored for lack of room, saturating; a write clears it
+0x0D    `COMMIT_DROPS`   WC    [7:0] commits ignored for lack of room, saturating
 ======= ================ ===== ===========================================================================
+
+A WC register is a count that a read leaves unchanged and any write clears.
 
 All registers reset to 0 on a core reset. The staged settings keep their values after `COMMIT`, so
 software can change one field and commit again. Writes to read-only registers are ignored.
 
 A pixel beat counts as held for `IDLE` from the cycle the input port takes it. That includes the first
 beat of a stripe waiting for its set, and a beat without `cur_tuser` outside a stripe, which is held
-one cycle before it is discarded. A fill beat that is discarded is never held.
+one cycle before it is discarded. A fill beat counts as held from the cycle the port takes it until
+it is written or discarded.
 
 Register handshake
 ~~~~~~~~~~~~~~~~~~
+
+`reg_clk` may run at 5 ns or longer, at any phase and ratio to `clk`, and may stop between accesses
+once `reg_ack` has fallen. The resets need it running.
 
 The port uses a four-phase handshake on `reg_clk`. The master raises `reg_req` with `reg_we`,
 `reg_addr` and `reg_wdata`, and holds them until `reg_ack` rises. `reg_ack` stays high until

@@ -25,7 +25,7 @@ Item                     Name
 ======================== ==============================================================
 Top module, level        `sru`
 Core clock, reset        `clk` (889 ps), `rst_n` (active low)
-Register clock, reset    `reg_clk` (5 ns, asynchronous to `clk`), `reg_rst_n`
+Register clock, reset    `reg_clk` (5 ns or longer, asynchronous to `clk`), `reg_rst_n`
 Timing modes             `func`, `shift` (scan shift, both clocks at 10 ns)
 Sizing parameter         `LANES` = 4
 ======================== ==============================================================
@@ -173,10 +173,13 @@ up slot state.
 
 Because `n` restarts at each stripe, a stripe of 3k + 1 block rows ends on the slots where the next
 stripe starts. The next stripe's first tiles are then requested only after the last block row has
-been read, and its first beat waits for their fills, 239 cycles at a fill latency of 48 to 64 cycles
-against 46 after any other block row count (`runs/bench_gaps_1.rst`). Such a stripe start has no
-resident tiles, so the 48-cycle latency does not apply to it. Frames of 4,320, 2,160 and 1,080 lines
-have multiples of 3 block rows.
+been read, and its first beat waits for their fills. When the fabric returns the tiles one after
+another at a fill latency of 48 to 64 cycles, the wait is 239 cycles against 46 after any other block
+row count (`runs/bench_gaps_1.rst`), and it is longer when the fabric interleaves their beats. After a
+stripe of 3k + 2 block rows the next stripe's second block row uses the last block row's slots and is
+requested only after that row is read, so that stripe's line 8 can wait for fills too. Such waits
+have no resident tiles, so the 48-cycle latency does not apply to them. Frames of 4,320, 2,160 and
+1,080 lines have multiples of 3 block rows.
 
 A fill beat is written only if its slot is below 48 and waiting, its row is below 9 and its row bit is
 clear. The row bit is set at acceptance, so a duplicate is rejected at once. A row counts towards the
@@ -192,11 +195,13 @@ word `5s + r/2`. A tile uses 5 words in one pair and 4 in the other, and 240 of 
 
 For each line `l` of a block row the history path reads, block by block, the row of rows `l` and
 `l + 1` that lies in pair 0 and then the one in pair 1. Reads therefore alternate between the pairs
-every cycle, and each cycle leaves the other pair free for a fill write. A two-entry fill buffer
-writes whichever pending beat's pair is free. With the slot-dependent pair, consecutive rows of one
-tile, row 8 of one tile and row 0 of the next, and row-interleaved returns from several tiles all
-alternate pairs. A block row needs 144 fill beats in 256 cycles, 72 on each pair against 128 free
-cycles.
+every cycle, and each cycle leaves the other pair free for a fill write. The fill buffer has one
+entry for each pair and a skid register, and writes a waiting beat in a cycle that leaves its pair
+free. With the slot-dependent pair, consecutive rows of one tile, row 8 of one tile and row 0 of the
+next, and row-interleaved returns from several tiles all alternate pairs. A block row needs 144 fill
+beats in 256 cycles, 72 on each pair against 128 free cycles, when each tile's rows arrive in order.
+While the stream runs each pair is free only every other cycle, so no small buffer takes every order
+at full rate.
 
 SRAM read data is registered at once. A bank is enabled for an edge only when its capture stage will
 load at the next edge, because the macro's output turns unknown after an edge with `ce_in` low.
@@ -225,7 +230,8 @@ Latency and throughput
 ----------------------
 
 Throughput is one beat per cycle with tiles resident, 4 pixels per cycle or 4.5 Gpixel/s at 1.125
-GHz, against 4.0 Gpixel/s for 8K at 120 Hz. The output for a pixel needs its right and lower
+GHz, against 4.0 Gpixel/s for 8K at 120 Hz. Only a stripe's first line can lose up to two cycles, when
+the history path waited for one of the stripe's first tiles (interface, History and display out). The output for a pixel needs its right and lower
 neighbours, so it waits for the beat one line and one beat later.
 
 ====================================================== ======

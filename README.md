@@ -67,11 +67,10 @@ its figures:
 Nothing is signed off, since sign-off gives SIGNOFF OPEN and only SIGNOFF PASS signs the design off.
 The build meets every target of the table below except the mutant count.
 
-A stripe of 3k + 1 block rows ends on the slots where the next stripe starts, so the next stripe's
-first beat waits about 240 cycles for its fills instead of 46. With no tiles resident the latency
-target does not apply to that beat, and frames of 4,320, 2,160 and 1,080 lines have multiples of 3
-block rows, but the committed cases never showed it (`runs/bench_gaps_1.rst`, specification, Slots
-and fills).
+A stripe of 3k + 1 or 3k + 2 block rows shares slots with the next stripe's first block rows, which
+then wait for their fills with no tiles resident, so the latency target does not apply to them
+(specification, Slots and fills). Frames of 4,320, 2,160 and 1,080 lines have multiples of 3 block
+rows, and the committed cases never showed the wait (`runs/bench_gaps_1.rst`).
 
 The alignment network's bound took four changes: Prim-Dijkstra trees for the selects (`signoff_4`: 5
 of its 20 longest nets over 1.5, worst 3.10), select registers per half pixel and pair (`signoff_5`: 3
