@@ -128,12 +128,12 @@ tile rows come in order, tile after tile or interleaved row by row with other ti
 other order are still written correctly.
 
 `fill_tready` does not depend on `hist_tready` or `disp_tready`, because a history path stalled by
-the outputs stops reading and leaves both bank pairs to the fill writes. A beat is written into the tile buffer only if `fill_tid` is below 48, that slot is
-waiting for fills, `fill_tuser` is below 9 and that row has not yet been accepted. Any other beat (a
-bad slot or row, a duplicate, or a beat for a slot that is not waiting) is accepted and discarded, and
-`FILL_DISCARDS` counts it. A beat for a slot that was freed and requested again is taken as a fill of
-the new request, which is why the fabric must reset or drain its tile channel with `rst_n` (see
-Resets).
+the outputs stops reading and leaves both bank pairs to the fill writes. A beat is written into the
+tile buffer only if `fill_tid` is below 48, that slot is waiting for fills, `fill_tuser` is below 9
+and that row has not yet been accepted. Any other beat (a bad slot or row, a duplicate, or a beat for
+a slot that is not waiting) is accepted and discarded, and `FILL_DISCARDS` counts it. A beat for a
+slot that was freed and requested again is taken as a fill of the new request, which is why the
+fabric must reset or drain its tile channel with `rst_n` (see Resets).
 
 History and display out
 ~~~~~~~~~~~~~~~~~~~~~~~
