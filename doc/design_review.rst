@@ -296,3 +296,21 @@ Findings
        Frames of 4,320, 2,160 and 1,080 lines have multiples of 3 block rows
      - `runs/bench_gaps_1.rst` (the tall workload run of `make long-stripes` shows 191 cycles after
        a stripe of 1,024 block rows)
+   * - A16
+     - A `COMMIT` is cut off by a register-clock reset after the `clk` side has performed it, and the
+       master starts it again as the interface asks. The set is queued twice, and every later stripe
+       runs with the settings of the stripe before it. A cut-off clear of `FILL_DISCARDS` or
+       `COMMIT_DROPS` is repeated the same way and loses the counts in between
+     - high
+     - A registered `reg_ack` crosses to `clk`, a performed write stays unanswered until it arrives,
+       and the restart of an unanswered write is acknowledged without writing again (interface,
+       Register handshake)
+     - `test=commit_restart`
+   * - A17
+     - The SRAM macros' hold checks take no derate, so every hold check at a macro pin uses the
+       typical view's 50 ps at SS and at FF. The worst hold of `signoff_16`, +3.74 ps at FF on the
+       write data of a tile macro, is about -1.3 ps with the 10% derate of the timing budgets
+     - medium
+     - The constraints derate the macros' hold times by 10% (the early check derate), and the flow
+       repairs hold against it
+     - `signoff_17`

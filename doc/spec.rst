@@ -397,7 +397,8 @@ Timing budgets
 
 Setup is signed off at SS with 5% OCV, early and late, and 27 ps uncertainty. Hold is signed off at
 SS and FF with 8 ps uncertainty. The SRAM macros have typical views only, so their arcs take a 10%
-derate: the tile macro's 218 ps clock-to-output counts as 240 ps and its 50 ps setup as 55 ps.
+derate: the tile macro's 218 ps clock-to-output counts as 240 ps, and its 50 ps setup and hold times
+as 55 ps each.
 
 ================================= ==========================================================
 Path                              Budget at SS
