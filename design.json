@@ -70,7 +70,7 @@
       "+test=reg_reset",
       "+test=core_reset",
       "+test=core_reset +seed=2",
-      "+test=reg_reset +seed=2"
+      "+test=commit_restart +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

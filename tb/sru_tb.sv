@@ -8,7 +8,7 @@ module sru_tb;
   localparam int MAX_BEATS = 1 << 14;
   localparam int MAX_BLOCKS = 1 << 12;
   localparam int MAX_STRIPES = 16;
-  localparam int MAX_SCHEDULE = 16;
+  localparam int MAX_SCHEDULE = 32;
   localparam int MAX_SEQUENCE = 1 << 15;
   localparam int MAX_TILES = 128;
   localparam int MAX_LATE = 64;
@@ -1800,6 +1800,328 @@ module sru_tb;
     final_checks(0);
   endtask
 
+  // ACCESSES ACROSS A REGISTER-CLOCK RESET
+  localparam int COMMIT_TRIALS = 24;
+  localparam real COMMIT_SWEEP_NS = 35.0;      // span of reset points, from one reg_clk cycle before reg_req rises
+  localparam int RESTART_KINDS = 6;
+  localparam int CORE_RESET_TRIALS = 2;
+  localparam real CORE_RESET_FROM_NS = 5.0;    // reset points that cut off a COMMIT after it reached the clk side
+  localparam real CORE_RESET_TO_NS = 15.0;
+
+  int      restart_kind_count [RESTART_KINDS];
+  int      read_kind_count [RESTART_KINDS];
+  int      restart_written_early = 0;          // cut off after the vector unit took its set
+  int      restart_written_late = 0;           // set taken only after the restart rose
+  int      core_reset_written = 0;             // cut off after the vector unit took its set, then a core reset
+  int      core_reset_unwritten = 0;
+  realtime vector_time = 0.0;
+  realtime restart_reset_edge_time = 0.0;
+  bit      restart_reset_over = 1'b0;
+
+  always @(posedge clk) if (mv_valid && mv_ready) vector_time = $realtime;
+
+  function automatic string restart_kind_name(input int kind);
+    case (kind)
+      0: return "cut off, reset in effect as reg_req is first sampled";
+      1: return "cut off, reset between reg_req rising and its first sample";
+      2: return "cut off, reset after reg_req was sampled";
+      3: return "answered at the edge where the reset takes effect";
+      4: return "answered at the first edge that samples the reset";
+      default: return "answered before the reset";
+    endcase
+  endfunction
+
+  function automatic void randomize_register_lines();
+    reg_we = random_next(RANDOM_REGISTER) % 2;
+    reg_addr = 8'(random_next(RANDOM_REGISTER));
+    reg_wdata = random_next(RANDOM_REGISTER);
+  endfunction
+
+  // The reset falls offset_ns after reg_req rises, or before it for a negative offset. The master
+  // judges the access by reg_ack and reg_rst_n sampled at each rising reg_clk edge. Without reg_ack by
+  // the second edge that samples reg_rst_n low it is cut off, and it is started again once reg_rst_n
+  // is high. With core_position zero or above, a core reset that restarts the streams there comes
+  // between a cut-off access and its restart.
+  task automatic access_across_reset(input bit write, input logic [7:0] address, input logic [31:0] data,
+                                     input real offset_ns, input int hold_cycles, input int restart_delay,
+                                     input int core_position, output int kind, output realtime restart_time,
+                                     output logic [31:0] read_data);
+    string   name;
+    string   note;
+    realtime first_edge_time;
+    real     release_ns;
+    int      low_edges;
+    int      edges;
+    int      answer_edge;
+    int      reset_edge;
+    int      waited;
+
+    while (register_busy) @(register_busy);
+    register_busy = 1'b1;
+    name = write ? "COMMIT" : $sformatf("read of %h", address);
+    release_ns = REGISTER_PERIOD_NS * 0.1 * random_range(RANDOM_MAIN, 1, 4);
+    restart_reset_over = 1'b0;
+    restart_time = 0.0;
+    first_edge_time = 0.0;
+    read_data = '0;
+
+    // reset
+    @(negedge reg_clk);
+    fork
+      begin
+        #(REGISTER_PERIOD_NS + offset_ns);
+        reg_rst_n = 1'b0;
+        @(posedge reg_clk);
+        restart_reset_edge_time = $realtime;
+        repeat (hold_cycles - 1) @(posedge reg_clk);
+        #(release_ns);
+        reg_rst_n = 1'b1;
+        repeat (2) @(posedge reg_clk);
+        restart_reset_over = 1'b1;
+      end
+    join_none
+
+    // first attempt
+    @(posedge reg_clk);
+    low_edges = reg_rst_n ? 0 : 1;
+    @(negedge reg_clk);
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    edges = 0;
+    answer_edge = 0;
+    while (answer_edge == 0 && low_edges < 2) begin
+      @(posedge reg_clk);
+      edges++;
+      if (edges == 1) first_edge_time = $realtime;
+      if (reg_ack) begin
+        answer_edge = edges;
+        read_data = reg_rdata;
+      end else if (reg_rst_n) low_edges = 0;
+      else low_edges++;
+      if (edges > REGISTER_TIMEOUT) begin
+        fatal($sformatf("%s neither acknowledged nor cut off", name));
+        break;
+      end
+    end
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    randomize_register_lines();
+
+    // restart of a cut-off access
+    if (answer_edge == 0) begin
+      wait (reg_rst_n);
+      if (core_position >= 0) core_reset(random_range(RANDOM_MAIN, 4, 12), core_position, 0);
+      repeat (restart_delay) @(negedge reg_clk);
+      @(negedge reg_clk);
+      reg_req = 1'b1;
+      reg_we = write;
+      reg_addr = address;
+      reg_wdata = data;
+      restart_time = $realtime;
+      waited = 0;
+      do begin
+        @(posedge reg_clk);
+        waited++;
+      end while (!reg_ack && waited <= REGISTER_TIMEOUT);
+      if (!reg_ack) fatal($sformatf("restarted %s not acknowledged", name));
+      read_data = reg_rdata;
+      @(negedge reg_clk);
+      reg_req = 1'b0;
+      randomize_register_lines();
+    end
+
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack && waited <= REGISTER_TIMEOUT);
+    if (reg_ack) fatal($sformatf("reg_ack for %s did not fall", name));
+    wait (restart_reset_over);
+
+    // Both times are rising reg_clk edges, so the difference is a whole number of periods.
+    reset_edge = 1 + int'((restart_reset_edge_time - first_edge_time) / REGISTER_PERIOD_NS);
+    if (answer_edge == 0) kind = reset_edge <= 0 ? 0 : reset_edge == 1 ? 1 : 2;
+    else if (reset_edge == answer_edge - 1) kind = 3;
+    else if (reset_edge == answer_edge) kind = 4;
+    else if (reset_edge > answer_edge) kind = 5;
+    else begin
+      kind = 5;
+      error($sformatf("%s acknowledged at edge %0d, after a reset first sampled at edge %0d took effect", name,
+                      answer_edge, reset_edge));
+    end
+    if (write) restart_kind_count[kind]++;
+    else read_kind_count[kind]++;
+    note = answer_edge == 0 && core_position >= 0 ? ", core reset before the restart" : "";
+    $display("INFO %s with reg_rst_n low %0.3f ns after reg_req rose for %0d cycles, first sampled at edge %0d: %s%s",
+             name, offset_ns, hold_cycles, reset_edge, restart_kind_name(kind), note);
+    register_accesses++;
+    register_busy = 1'b0;
+  endtask
+
+  // The run starts as the register-clock reset run and goes on, after a core reset, with a sweep of
+  // reset points across COMMIT. Sets are committed in batches of one to three while the vectors are
+  // held back, so that no set is freed and ENTRIES must rise by exactly one for each COMMIT. A batch
+  // starts once every earlier stripe is finished, with the next stripe's first vector in the port
+  // register and its second offered, so the second vector's transfer shows when the first COMMIT of
+  // the batch reached the vector unit. Its first set is also read back across a reset.
+  //
+  // A COMMIT with a core reset before its restart commits the settings as that reset left them, so
+  // the batch holds one set of reset values. A second core reset clears it, and the stripe's own set
+  // is committed again without a register-clock reset.
+  task automatic run_commit_restart();
+    real     offsets [COMMIT_TRIALS];
+    bit      core_between [COMMIT_TRIALS];
+    int      core_trials;
+    int      position;
+    int      batch;
+    int      kind;
+    realtime restart_time;
+    realtime vector_before;
+    logic [31:0] status;
+    logic [31:0] value;
+
+    // register-clock resets in mid-traffic
+    run_register_reset();
+    $display("INFO register-clock reset part: display_beats=%0d history_beats=%0d requests=%0d fill_beats=%0d commits=%0d register_accesses=%0d register_aborts=%0d idle_low_required=%0d idle_high_required=%0d cycles=%0d errors=%0d",
+             display_beats_checked, history_beats_checked, requests_total, fill_beats_total, commits,
+             register_accesses, register_aborts, idle_low_required, idle_high_required, cycle, errors);
+
+    // fresh schedule after a core reset
+    streams_running = 1'b0;
+    cur_gap_percent = 0;
+    fill_latency_min = 32;
+    fill_latency_max = 64;
+    schedule_length = 0;
+    for (int p = 0; p < COMMIT_TRIALS; p++) schedule_add(p % stripe_count, 0, ORDER_INTERLEAVED);
+    schedule_finish();
+    core_reset(16, 0, 0);
+    register_expect(ADDRESS_STATUS, STATUS_EMPTY, "STATUS after the core reset ahead of the COMMIT sweep");
+    check_staged("staged registers after the core reset ahead of the COMMIT sweep");
+
+    // reset points, shuffled
+    for (int i = 0; i < COMMIT_TRIALS; i++) begin
+      real phase;
+      offsets[i] = -REGISTER_PERIOD_NS + COMMIT_SWEEP_NS * (i + 0.05 + 0.9 * random_range(RANDOM_MAIN, 0, 1000) / 1000.0) /
+                   COMMIT_TRIALS;
+
+      // A reset on a rising edge would race the master's own sampling, so it moves 100 ps later.
+      phase = (offsets[i] + 1.5 * REGISTER_PERIOD_NS) / REGISTER_PERIOD_NS;
+      phase = phase - $floor(phase);
+      if (phase < 0.01 || phase > 0.99) offsets[i] += 0.1;
+    end
+    for (int i = COMMIT_TRIALS - 1; i > 0; i--) begin
+      int other;
+      real swap;
+      other = random_range(RANDOM_MAIN, 0, i);
+      swap = offsets[i];
+      offsets[i] = offsets[other];
+      offsets[other] = swap;
+    end
+    for (int k = 0; k < RESTART_KINDS; k++) begin
+      restart_kind_count[k] = 0;
+      read_kind_count[k] = 0;
+    end
+
+    // core resets between a cut-off COMMIT and its restart
+    core_trials = 0;
+    for (int p = 0; p < COMMIT_TRIALS; p++) begin
+      core_between[p] = core_trials < CORE_RESET_TRIALS && offsets[p] >= CORE_RESET_FROM_NS && offsets[p] < CORE_RESET_TO_NS;
+      if (core_between[p]) core_trials++;
+    end
+
+    restart_streams(0, 0);
+    streams_running = 1'b1;
+    position = 0;
+    while (position < schedule_length && !stop_requested) begin
+      batch = random_range(RANDOM_MAIN, 1, 3);
+      if (batch > schedule_length - position) batch = schedule_length - position;
+      if (core_between[position]) batch = 1;
+      for (int k = 1; k < batch; k++) if (core_between[position + k]) batch = k;
+
+      // earlier stripes finished, next vector offered
+      while (positions_finished() < position || !(vector_position == position && vector_index > 0 && vector_holding))
+        @(posedge clk);
+      vector_pause = 1'b1;
+      repeat (16) @(posedge clk);
+      register_read(ADDRESS_STATUS, status);
+      if (status[31:4] != 0 || status[2:0] != 3'b001)
+        error($sformatf("STATUS %h before a batch of commits, expected ROOM and no entry in use", status));
+
+      for (int k = 0; k < batch; k++) begin
+        logic [31:0] expected;
+        for (int i = 0; i < 8; i++) register_write(ADDRESS_STRIPE_COLUMN + 8'(i), stripe_settings[schedule[position]][i]);
+
+        // staged register read
+        if (k == 0) begin
+          int field;
+          field = random_range(RANDOM_REGISTER, 0, 7);
+          access_across_reset(1'b0, ADDRESS_STRIPE_COLUMN + 8'(field), '0,
+                              offsets[(position + COMMIT_TRIALS / 2) % COMMIT_TRIALS], random_range(RANDOM_MAIN, 4, 10),
+                              random_range(RANDOM_MAIN, 0, 3), -1, kind, restart_time, value);
+          if (value !== (staged_shadow[field] & staged_mask(field)))
+            error($sformatf("read of %h across a register-clock reset (%s) returned %h, expected %h",
+                            ADDRESS_STRIPE_COLUMN + 8'(field), restart_kind_name(kind), value,
+                            staged_shadow[field] & staged_mask(field)));
+        end
+
+        if (core_between[position]) cur_pause = 1'b1;
+        vector_before = vector_time;
+        access_across_reset(1'b1, ADDRESS_COMMIT, random_next(RANDOM_REGISTER), offsets[position],
+                            random_range(RANDOM_MAIN, 4, 10), random_range(RANDOM_MAIN, 0, 3),
+                            core_between[position] ? position : -1, kind, restart_time, value);
+        commits++;
+        sets_committed++;
+        if (k == 0 && kind <= 2 && vector_time != vector_before) begin
+          if (vector_time < restart_time) restart_written_early++;
+          else restart_written_late++;
+        end
+
+        // one more set in use
+        expected = 32'((k + 1) << 1) | 32'(k + 1 < 3);
+        register_read(ADDRESS_STATUS, status);
+        if (status !== expected)
+          error($sformatf("STATUS %h after COMMIT %0d of its batch (%s), expected %h", status, k + 1,
+                          restart_kind_name(kind), expected));
+        register_expect(ADDRESS_COMMIT_DROPS, 32'h0, "COMMIT_DROPS after a COMMIT across a register-clock reset");
+
+        // set of reset values cleared, own set committed again
+        if (core_between[position] && kind <= 2) begin
+          if (vector_time != vector_before) core_reset_written++;
+          else core_reset_unwritten++;
+          check_staged("staged registers after a core reset between a COMMIT and its restart");
+          core_reset(random_range(RANDOM_MAIN, 4, 12), position, 0);
+          register_expect(ADDRESS_STATUS, STATUS_EMPTY, "STATUS after the core reset that clears the set of reset values");
+          cur_pause = 1'b0;
+          for (int i = 0; i < 8; i++) register_write(ADDRESS_STRIPE_COLUMN + 8'(i), stripe_settings[schedule[position]][i]);
+          register_write(ADDRESS_COMMIT, 32'h1);
+          sets_committed++;
+          register_expect(ADDRESS_STATUS, 32'h3, "STATUS after the stripe's own set is committed again");
+        end
+        cur_pause = 1'b0;
+        position++;
+      end
+      vector_pause = 1'b0;
+    end
+
+    wait_streams_done();
+    final_checks(0);
+
+    for (int k = 0; k < RESTART_KINDS; k++) $display("INFO %0d COMMITs %s", restart_kind_count[k], restart_kind_name(k));
+    for (int k = 0; k < RESTART_KINDS; k++) $display("INFO %0d reads %s", read_kind_count[k], restart_kind_name(k));
+    $display("INFO %0d cut-off COMMITs reached the vector unit before their restart, %0d after it",
+             restart_written_early, restart_written_late);
+    $display("INFO %0d cut-off COMMITs with a core reset before their restart, %0d of them after the vector unit took the set",
+             core_reset_written + core_reset_unwritten, core_reset_written);
+    for (int k = 1; k < 5; k++)
+      if (restart_kind_count[k] == 0) error($sformatf("no COMMIT %s", restart_kind_name(k)));
+    if (restart_written_early == 0) error("no cut-off COMMIT reached the vector unit before its restart");
+    if (read_kind_count[0] + read_kind_count[1] + read_kind_count[2] == 0) error("no read cut off and restarted");
+    if (core_reset_written == 0)
+      error("no COMMIT that reached the vector unit was cut off and followed by a core reset before its restart");
+  endtask
+
   // CONFIGURATION
   function automatic void configure();
     void'($value$plusargs("test=%s", test_name));
@@ -1810,7 +2132,8 @@ module sru_tb;
 
     if (test_name == "edges") case_name = "edges";
     else if (test_name == "workload" || test_name == "fills") case_name = "workload";
-    else if (test_name == "settings" || test_name == "reg_reset") case_name = "settings";
+    else if (test_name == "settings" || test_name == "reg_reset" || test_name == "commit_restart")
+      case_name = "settings";
     else if (test_name == "core_reset") case_name = "short";
     else case_name = "random";
     void'($value$plusargs("case=%s", case_name));
@@ -1887,7 +2210,7 @@ module sru_tb;
       gap_closed = 1'b1;
       schedule_add(0, 0, ORDER_IN_ORDER);
       schedule_add(1 % stripe_count, 3, ORDER_IN_ORDER);
-    end else if (test_name == "reg_reset") begin
+    end else if (test_name == "reg_reset" || test_name == "commit_restart") begin
       cur_gap_percent = 10;
       display_stall_percent = 10;
       history_stall_percent = 10;
@@ -1913,6 +2236,7 @@ module sru_tb;
       if (test_name == "settings") run_settings();
       else if (test_name == "reg_reset") run_register_reset();
       else if (test_name == "core_reset") run_core_reset();
+      else if (test_name == "commit_restart") run_commit_restart();
       else run_streams_plain();
 
       if (test_name == "workload") print_figures();
