@@ -59,7 +59,7 @@ Not covered
 
 * Both resets at once, and a core reset during the register-clock reset, are not swept. The two
   core-reset trials come after `reg_rst_n` is released.
-* The bound of three `clk` cycles for a cut-off write to take effect is not measured. The bench sees
+* The bound of four `clk` cycles for a cut-off write to take effect is not measured. The bench sees
   only whether the vector unit took the set before the restart.
 * Cut-off writes to the staged registers and to the two WC counters are not swept. The register
   reset part puts its resets only near reads.
