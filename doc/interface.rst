@@ -205,8 +205,8 @@ second `reg_clk` edge that samples `reg_rst_n` low, and from that edge `reg_ack`
 is not answered by then is cut off. The master must drop `reg_req`, and after `reg_rst_n` is released
 it must start the same access again before any other. A cut-off write takes effect exactly once:
 
-* If its request reached the `clk` side, the write took effect there no later than four `clk` cycles
-  after the edge at which the reset took effect, and its restart is answered without writing again.
+* If its request reached the `clk` side, the write took effect there before `reg_rst_n` was
+  released, and its restart is answered without writing again.
 * Otherwise, for example while the core was in reset, its restart performs it.
 * A core reset between the cut-off write and its restart clears that record, so the restart writes
   into the registers as the core reset left them.

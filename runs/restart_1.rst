@@ -59,8 +59,8 @@ Not covered
 
 * Both resets at once, and a core reset during the register-clock reset, are not swept. The two
   core-reset trials come after `reg_rst_n` is released.
-* The bound of four `clk` cycles for a cut-off write to take effect is not measured. The bench sees
-  only whether the vector unit took the set before the restart.
+* The interface's bound for a cut-off write to take effect, before `reg_rst_n` is released, is not
+  measured. The bench sees only whether the vector unit took the set before the restart.
 * Cut-off writes to the staged registers and to the two WC counters are not swept. The register
   reset part puts its resets only near reads.
 * The sweep runs on one seed and at the default clock periods.
