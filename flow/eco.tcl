@@ -18,15 +18,6 @@ foreach {corner pvt} {slow SS fast FF} {
 }
 
 read_db $build/10_detail_route.odb
-set ::clock_tree_built 1
-read_constraints constraints/sru_func.sdc
-check_constraints
-check_macros
-check_supplies
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ROUTED DATABASE
 # The router keeps its guides in the database. Extraction reorders every wire and drops the router's
@@ -49,6 +40,19 @@ if {$ordered || $unguided} {
 }
 read_spef -corner slow $build/10_detail_route.spef
 read_spef -corner fast $build/10_detail_route.spef
+
+# The SDC picks the register nearest the mean clock arrival as the port budgets' reference when it is
+# read, so the extracted wires must be loaded first. Read before them, in signoff_17, it took a register
+# 12.8 ps earlier than sign-off's at SS, and the ECO saw the input paths that much looser.
+set ::clock_tree_built 1
+read_constraints constraints/sru_func.sdc
+check_constraints
+check_macros
+check_supplies
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 set reports $build/reports
 file mkdir $reports
@@ -128,13 +132,15 @@ foreach pin $slow_clock_pins {
 puts "ECO: [llength $slow_clock_pins] register clock pins over 70 ps at SS"
 
 # Setup is repaired to the hold work's own target of +20 ps at SS, with 1 ps over it for the nets that
-# the ECO routes again, and hold repair may not take a path below that. With a 5 ps setup margin and
-# no setup margin in hold repair, signoff_9's worst setup path at SS read +20.19 ps before the ECO and
-# +19.97 ps after it, the same as sign-off's (runs/signoff_9.rst).
+# the ECO routes again and 2 ps for the reference register, and hold repair may not take a path below
+# that. With both corners loaded the SDC takes the register nearest the mean at both, which in
+# signoff_17 lay 2.3 ps before sign-off's SS reference, so input paths read that much looser here.
+# With a 5 ps setup margin and no setup margin in hold repair, signoff_9's worst setup path at SS read
+# +20.19 ps before the ECO and +19.97 ps after it, the same as sign-off's (runs/signoff_9.rst).
 repair_design -slew_margin 5
-repair_timing -setup -setup_margin 21 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 23 -repair_tns 100 -verbose
 # The two smaller hold buffers, as in the global route stage.
-repair_hold 4 {HB1xp67 HB2xp67} 21
+repair_hold 4 {HB1xp67 HB2xp67} 23
 
 # LEGALIZE NEW AND RESIZED CELLS
 # Every other cell is locked, so only new and resized cells move. A new cell that abuts a routed cell can
