@@ -29,7 +29,9 @@ machine, with no other job beside its stages up to the global route. ``signoff_1
 6a523fe, whose clock tree stage deletes buffers in a fixed order (``runs/repeat_1.rst``), and
 ``signoff_16`` a fresh clone of 093795a (the flow of 6a523fe) that wrote its databases byte for byte
 and is release 1.3. ``views_3`` timed ``signoff_16``'s views with their hand-off SDC and a ``BUFx2``
-on the clock pins, as ``views_2`` did on release 1.2's.
+on the clock pins, as ``views_2`` did on release 1.2's. ``signoff_17`` is a fresh clone of 796e01b on
+a new machine, with the register restart fix and the derated macro hold checks, and its route row
+gives the global route stage's own figures.
 
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
 Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps) Overflow DRC   Cells (um2)
@@ -112,4 +114,6 @@ Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps)
 ``signoff_16`` (extracted)   093795a sign-off        27.4     0        3.7       0        0     8,242
 ``release_6`` (extracted)    093795a release         27.4     0        3.7       0        0     8,242
 ``views_3`` (BUFx2 on clk)   093795a views           27.1     0        -3.0      n/a      n/a   n/a
+``signoff_17`` route        796e01b global route    18.7     0        7.5       0        n/a   n/a
+``signoff_17`` (extracted)   796e01b sign-off        15.6     0        4.0       0        0     8,240
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
