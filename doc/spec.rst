@@ -473,9 +473,12 @@ Slew            up to 20% higher                       20%            global rou
 
 What extraction still finds is repaired by the ECO stage on the routed database, with a hold margin of
 4 ps and a slew margin of 5%, since its timing reads the detailed route stage's SPEF, which matches
-sign-off's figures exactly on the same database. Its setup margin is 21 ps, the hold work's +20 ps
-target at SS and 1 ps for the nets that it routes again, and its hold repair may not take a path below
-that. With a 5 ps setup margin and none in hold repair, `signoff_9` read +20.19 ps before the ECO stage
+sign-off's figures exactly on the same database. The SPEF is read before the SDC, because the SDC picks
+the port budgets' reference register from the clock arrivals when it is read. Its setup margin is
+23 ps: the hold work's +20 ps target at SS, 1 ps for the nets that it routes again, and 2 ps because
+with both corners loaded the reference register is the one nearest the mean at both, which lay 2.3 ps
+before sign-off's SS reference in `signoff_17` (`runs/signoff_17.rst`). Its hold repair may not take a
+path below that. With a 5 ps setup margin and none in hold repair, `signoff_9` read +20.19 ps before the ECO stage
 and +19.97 ps after it, as sign-off did; with 21 ps, the stage sized up one cell on that path and read
 +28.16 ps after its reroute on the same database (`runs/eco_6.rst`).
 

@@ -137,8 +137,12 @@ puts "ECO: [llength $slow_clock_pins] register clock pins over 70 ps at SS"
 # signoff_17 lay 2.3 ps before sign-off's SS reference, so input paths read that much looser here.
 # With a 5 ps setup margin and no setup margin in hold repair, signoff_9's worst setup path at SS read
 # +20.19 ps before the ECO and +19.97 ps after it, the same as sign-off's (runs/signoff_9.rst).
+# Setup repair only sizes cells and swaps their threshold voltage. A new net has no parasitics in this
+# session and is timed by wire load, so in eco_7 two gates cloned on the paths from hist_tready read
+# +24.2 ps here and -5.2 ps once routed and extracted (runs/eco_7.rst).
 repair_design -slew_margin 5
-repair_timing -setup -setup_margin 23 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 23 -repair_tns 100 -skip_gate_cloning -skip_buffering \
+  -skip_buffer_removal -verbose
 # The two smaller hold buffers, as in the global route stage.
 repair_hold 4 {HB1xp67 HB2xp67} 23
 
