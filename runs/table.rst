@@ -31,7 +31,8 @@ machine, with no other job beside its stages up to the global route. ``signoff_1
 and is release 1.3. ``views_3`` timed ``signoff_16``'s views with their hand-off SDC and a ``BUFx2``
 on the clock pins, as ``views_2`` did on release 1.2's. ``signoff_17`` is a fresh clone of 796e01b on
 a new machine, with the register restart fix and the derated macro hold checks, and its route row
-gives the global route stage's own figures.
+gives the global route stage's own figures. ``eco_7`` ran the ECO stage of e48c50f on a copy of
+``signoff_17``'s build, with slack from the stage's own extraction, and was stopped before sign-off.
 
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
 Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps) Overflow DRC   Cells (um2)
@@ -116,4 +117,5 @@ Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps)
 ``views_3`` (BUFx2 on clk)   093795a views           27.1     0        -3.0      n/a      n/a   n/a
 ``signoff_17`` route        796e01b global route    18.7     0        7.5       0        n/a   n/a
 ``signoff_17`` (extracted)   796e01b sign-off        15.6     0        4.0       0        0     8,240
+``eco_7`` (ECO extraction)   e48c50f ECO             -5.2     -11.3    4.0       0        0     n/a
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
