@@ -76,7 +76,8 @@ port budgets' reference register was chosen on unextracted wires: ``history.fifo
 gives the path +28.38 ps with the SDC read first and +15.56 ps, sign-off's figure, with the SPEF read
 first. With both corners loaded and the SPEF first, the reference is
 ``history.vector.stripe_column[4]`` at 413.63 ps and the path reads +17.87 ps. The ECO stage of
-e48c50f reads the SPEF first and repairs setup with 2 ps more margin (``signoff_18``).
+e48c50f reads the SPEF first and repairs setup with 2 ps more margin (``runs/eco_7.rst``), and from
+8f9c485 its setup repair only sizes cells and swaps their threshold voltage.
 
 The drop on VSS rose from 1.91% to 2.71% (19.0 mV), at ``clkbuf_3_4_0_clk_regs`` (133.056, 86.4), a
 register tree buffer in the top row just east of tile pair 0. The cause was not traced. The clock pin
@@ -95,5 +96,5 @@ views and in sign-off).
 Not done
 --------
 
-This build is not a release. The run that follows the ECO fix, ``signoff_18``, starts from a copy of
-this build at the ECO stage.
+This build is not a release. The ECO stage of 8f9c485 runs on a copy of this build from its
+``10_detail_route.odb``.
