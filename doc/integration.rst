@@ -7,13 +7,12 @@ motion estimator to the west. Signal pins lie on the west edge on M4 and on the 
 on M5. The supplies are M9 straps. The ports, registers and ordering rules are in `interface.rst`, and
 the function in `spec.rst`.
 
-Release 1.3 carries the views of the closure run `signoff_16` (runs/signoff_16.rst, commit 093795a):
-the same outline, pins, supplies, macro placement and scan ports as releases 1.1 and 1.2, with the
-hold repair of the specification's Hold buffers section, from a flow that writes the same databases
-from one run to the next. Its routes differ from release 1.2's, so its port delays, arrivals and slack
-differ by a few picoseconds. The closure run `signoff_14` (runs/signoff_14.rst) wrote the same
-databases and views, but for time stamps. The figures below were read from `signoff_16`'s views, its
-views check and its sign-off run (runs/views_3.rst).
+Release 1.4 carries the views of the closure run `signoff_18` (runs/signoff_18.rst, commit 8f9c485).
+It has the outline, supplies, macro placement and scan ports of release 1.3, with the register
+block's rule for an access cut off by a register-clock reset (`interface.rst`, Register handshake)
+and the SRAM macros' hold times derated by 10%. Its netlist and placement are new, so its pins,
+arrivals, port delays and slack differ from release 1.3's. The figures below were read from
+`signoff_18`'s views, its views check and its sign-off run (runs/views_4.rst).
 
 Pins
 ----
@@ -21,22 +20,21 @@ Pins
 Each signal pin is a 0.084 x 0.024 um shape that touches the block's edge. Positions are pin centres
 in um from the block's lower left corner. The global placement stage places the pins within each
 interface's stretch of edge, next to the logic that they serve, so the pins follow the placement.
-Releases 1.1, 1.2 and 1.3 share one placement (`7_place.odb` with the same MD5) and therefore the same
-pins.
+Release 1.4's pins therefore lie elsewhere in their stretches than release 1.3's.
 
 ===================================== ====== ===== ===== ================
 Interface                             Edge   Layer Pins  Span along edge
 ===================================== ====== ===== ===== ================
-`cur_` upscaled current               west   M4    44    y 48.4 to 76.5
-`mv_` vectors                         west   M4    34    y 58.8 to 74.9
-`reg_` register port                  west   M4    75    y 72.3 to 86.7
-`clk`, `reg_clk`                      west   M4    2     y 76.9, 77.8
-`rst_n`, `reg_rst_n`                  west   M4    2     y 78.5, 86.1
-`treq_` tile requests                 north  M5    50    x 16.9 to 89.6
+`cur_` upscaled current               west   M4    44    y 49.1 to 76.5
+`mv_` vectors                         west   M4    34    y 54.3 to 83.2
+`reg_` register port                  west   M4    75    y 71.1 to 86.7
+`clk`, `reg_clk`                      west   M4    2     y 76.2, 76.3
+`rst_n`, `reg_rst_n`                  west   M4    2     y 59.8, 86.3
+`treq_` tile requests                 north  M5    50    x 45.2 to 80.4
 `fill_` tile fill                     north  M5    269   x 99.1 to 231.9
-`hist_` history write-back            north  M5    68    x 239.6 to 265.7
-`disp_` display                       south  M5    44    x 237.6 to 258.2
-`scan_en`, `scan_in`, `scan_out`      south  M5    33    x 236.0 to 243.9
+`hist_` history write-back            north  M5    68    x 239.1 to 266.0
+`disp_` display                       south  M5    44    x 238.3 to 256.8
+`scan_en`, `scan_in`, `scan_out`      south  M5    33    x 236.0 to 245.1
 ===================================== ====== ===== ===== ================
 
 That is 157 pins on the west edge, 387 on the north edge and 77 on the south edge, 621 in all (410
@@ -56,8 +54,9 @@ parent's M9 straps take the block's pitch and offsets and run onto the pin strap
 width. The abstract obstructs M1 to M9 over the whole block up to x 353.38, so no other parent wire may
 cross it.
 
-The block's own static IR drop is 1.91% (13.4 mV) on `VSS`, the worse rail, and 1.75% (12.3 mV) on
-`VDD` (`signoff_16`), with the supplies ideal at the M9 pins. Each tile macro is charged its Liberty power at the
+The block's own static IR drop is 2.71% (19.0 mV) on `VSS`, the worse rail, and 1.82% (12.7 mV) on
+`VDD` (`signoff_18`), with the supplies ideal at the M9 pins. Both worst points lie at register tree
+buffers in the top row just east of tile pair 0. Each tile macro is charged its Liberty power at the
 workload plus the 4 mW that the requirements assume, about 7.2 mW in all, and each line macro its
 Liberty power, about 2.9 mW. The parent's drop up to the M9
 pins adds to it, so the parent's share of the 3% per rail is 3% less that figure.
@@ -80,28 +79,27 @@ of its corner, since the tree is the same and every register is clocked in both 
 Clock       Corner  Mean register arrival    Reference register,      Liberty clock tree path,
                     (ps)                     early and late (ps)      min and max, rise (ps)
 =========== ======= ======================== ======================== =========================
-`clk`       SS      387.5                    362.3, 412.8             230.6, 431.9
-`clk`       TT      293.0                    272.5, 313.4             180.1, 329.5
-`clk`       FF      239.6                    223.2, 256.1             150.5, 274.0
-`reg_clk`   SS      76.5                     70.3, 82.6               60.5, 70.1
-`reg_clk`   TT      57.3                     52.9, 61.8               46.3, 53.8
-`reg_clk`   FF      46.3                     42.9, 49.8               38.2, 44.7
+`clk`       SS      388.5                    361.0, 415.9             238.1, 443.9
+`clk`       TT      295.0                    276.1, 313.9             187.3, 344.9
+`clk`       FF      242.3                    226.3, 258.2             157.5, 292.2
+`reg_clk`   SS      75.4                     69.2, 81.5               60.7, 69.3
+`reg_clk`   TT      56.5                     52.0, 61.0               46.2, 53.3
+`reg_clk`   FF      45.7                     42.1, 49.2               37.9, 44.3
 =========== ======= ======================== ======================== =========================
 
 The arrivals include a `BUFx4_ASAP7_75t_L` driving the clock pin and the 5% early and late derates of
 the sign-off constraints. The Liberty views are written without a driving cell on any input, because
 the timing model would otherwise count the driver's delay into every arc, the clock tree path
 included. Their clock tree paths are therefore shorter than the arrivals beside them, and the
-parent's own clock driver comes on top. Without a driver the `clk` registers' arrivals span 219.1
-to 453.5 ps at SS, 171.1 to 346.0 ps at TT and 143.0 to 287.7 ps at FF, early and late derates
+parent's own clock driver comes on top. Without a driver the `clk` registers' arrivals span 226.2
+to 466.1 ps at SS, 178.0 to 362.2 ps at TT and 149.6 to 306.8 ps at FF, early and late derates
 included.
 
 The hand-off SDC's port delays hold for a `BUFx4_ASAP7_75t_L` on the clock pins only. Behind a
-`BUFx2_ASAP7_75t_L` the registers are clocked later, and `scan_in[9]` then misses hold by 3.0 ps at SS
-against those delays; behind a `BUFx12f_ASAP7_75t_L` they are clocked earlier, and the setup of the
-input port paths falls to +23.76 ps at SS. The block's own worst hold moves by at most 0.12 ps
-(`make driver-study`, runs/views_3.rst). A parent with another driver must therefore time the ports
-from the Liberty views with its own driver.
+`BUFx2_ASAP7_75t_L` the registers are clocked later, and the worst hold at SS moves to the input
+`cur_tdata[6]` at +12.2 ps. Behind a `BUFx12f_ASAP7_75t_L` they are clocked earlier, and the setup of
+the paths from `treq_ready` falls to +11.8 ps at SS (`make driver-study`, runs/views_4.rst). A parent
+with another driver must therefore time the ports from the Liberty views with its own driver.
 
 Stripes
 -------
@@ -144,18 +142,18 @@ Every flop of the block is on a chain except the four flops of the two reset syn
 =============== =========== ================================================
 Chains          Length      Contents
 =============== =========== ================================================
-0               610         78 `reg_clk` flops, lockup latch, 532 `clk` flops
-4, 8, 12        610 each    `clk` flops
-the other 12    611 each    `clk` flops
+0               611         79 `reg_clk` flops, lockup latch, 532 `clk` flops
+2 to 14, even   611 each    `clk` flops
+1 to 15, odd    612 each    `clk` flops
 =============== =========== ================================================
 
-The 9,772 scan flops are SDFH cells, whose only output is QN, so every flop inverts the bit
+The 9,784 scan flops are SDFH cells, whose only output is QN, so every flop inverts the bit
 that it shifts, and a chain of odd length returns its input inverted. The chain file names each flop in
 order, its clock, and the buffers that hold repair put on the chain.
 
 Both clocks are shifted at 100 MHz from one tester clock, in phase at the pins. In chain 0 the last
 `reg_clk` flop feeds `scan_lockup`, a DLLx1 latch on `reg_clk` that is open while `reg_clk` is low. The
-`clk` tree arrives about 311 ps after the `reg_clk` tree (mean arrivals of 387.5 and 76.5 ps at SS), so
+`clk` tree arrives about 313 ps after the `reg_clk` tree (mean arrivals of 388.5 and 75.4 ps at SS), so
 the latch holds the bit through the high phase and the first `clk` flop takes it at the next rising
 edge, half a period later. The shift SDC gives the scan ports 2.0 ns from the mean arrival of `clk`.
 
@@ -174,39 +172,39 @@ closure run's sign-off.
 Mode  Corner Block setup (ps)  Block hold (ps)   Port setup (ps)   Port hold (ps)    Sign-off setup,
                                                                                      hold (ps)
 ===== ====== ================= ================= ================= ================= =================
-func  SS     27.4              8.5               37.0              15.0              27.4, 8.5
-func  TT     168.2             9.4               168.2             15.8              168.2, 9.4
-func  FF     236.5             3.7               236.5             16.7              236.5, 3.7
-shift SS     851.3             21.2              851.3             47.6              851.3, 8.5
-shift TT     863.1             12.7              863.1             28.9              863.1, 9.4
-shift FF     870.3             4.6               870.3             18.2              870.3, 3.7
+func  SS     25.3              17.3              25.3              30.6              25.3, 17.3
+func  TT     149.8             10.7              149.8             22.2              149.8, 10.7
+func  FF     216.2             4.0               216.2             13.4              216.2, 4.0
+shift SS     857.3             30.6              857.3             30.6              857.3, 17.3
+shift TT     866.8             17.6              866.8             22.2              866.8, 10.7
+shift FF     873.1             10.0              873.1             13.4              873.1, 4.0
 ===== ====== ================= ================= ================= ================= =================
 
 In `func` the worst port setup slack lies on the input `treq_ready` at SS and TT and on `hist_tready`
-at FF, and the worst port hold slack on `scan_in[9]` at every corner (`scan_en` is held by case
-analysis and has no path). In `shift` the worst setup at a port is the 889 ps bound on `rst_n` at every
-corner, and the worst port hold lies on `reg_wdata[15]` at every corner. The views check compares the
-block's worst setup at SS and worst hold with the sign-off run (27.395 ps in both, and 3.743 ps in
-both).
+at FF, and the worst port hold slack on `cur_tdata[6]` at SS and on `reg_wdata[12]` at TT and FF
+(`scan_en` is held by case analysis and has no path). In `shift` the worst setup at a port is the
+889 ps bound on `rst_n` at every corner, and the worst port hold lies on the same inputs as in `func`.
+The views check compares the block's worst setup at SS and worst hold with the sign-off run
+(25.318 ps in both, and 3.985 ps in both).
 
 Port by port, against the one path for each endpoint that sign-off lists, every output slack agrees to
-within 0.002 ps in both modes at every corner (`scripts/port_compare.py`, runs/views_3.rst). That is
+within 0.002 ps in both modes at every corner (`scripts/port_compare.py`, runs/views_4.rst). That is
 198 of the 211 outputs, since `treq_data[6]` to `treq_data[18]` are tied low and have no timed path in
-either. Every input slack that sign-off lists a path for agrees to within 0.003 ps, save the hold slack
-of `disp_tready`, which is 1.4 ps lower in the views at SS and 0.9 ps lower at TT in both modes,
-because none of the paths that sign-off lists from `disp_tready` is that input's worst hold path. For
-38 to 101 input figures a mode and corner, the hold of inputs such as `cur_tdata[0]` among them,
-sign-off lists no path, and they were not compared. In `shift` the views time no path at `scan_in[7]` to
-`scan_in[15]` and `scan_out[6]` to `scan_out[15]`, whose flops lie behind the clock gates (below).
-Sign-off times them, and its worst hold at a scan port in `shift` is 15.0 ps at SS on `scan_in[9]`.
+either. Every input setup slack agrees to within 0.007 ps, and every input hold slack that sign-off
+lists a path for to within 0.01 ps, save `disp_tready` and `treq_ready`, whose hold slack is up to
+9.2 and 36.9 ps lower in the views, because none of the paths that sign-off lists from them is the
+input's worst hold path. For 84 to 102 input figures a mode and corner, the hold of inputs such as
+`cur_tdata[0]` among them, sign-off lists no path, and they were not compared. In `shift` the views
+time no path at `scan_in[7]` to `scan_in[15]` and `scan_out[6]` to `scan_out[15]`, whose flops lie
+behind the clock gates (below). Sign-off times them, and among the paths that it lists the worst hold
+at a scan port in `shift` is 34.5 ps at FF on `scan_in[8]`.
 The block's worst hold in `shift` differs from sign-off's for the same reason.
 
 Paths that start or end at an SRAM macro take a 10% derate, because the macros have typical views
-only, so every slack on such a path is an estimate. The worst `func` setup lies at SS
-on the enable of line 1's current regfile read clock gate, from `output_stage.advance`, and at TT and FF
-on port paths from `treq_ready` and `hist_tready`. The worst `func` hold lies at SS and TT on a
-register-to-register path in blend lane 3 and at FF on a path into the write data of tile macro 3, an
-estimate by the above. The port paths run between a pin and a register. The IR drop above, with its
+only, so every slack on such a path is an estimate. Their hold times count as 55 ps. The worst `func`
+setup lies at SS and TT on the port path from `treq_ready` and at FF on one from `hist_tready`. The
+worst `func` hold lies on register-to-register paths into the blend, and the worst hold at an SRAM
+pin is +6.35 ps at FF on the write data of tile macro 0, an estimate by the above. The port paths run between a pin and a register. The IR drop above, with its
 7.2 mW per tile macro, and the power in the macros rest on the same typical views and are estimates
 too.
 
@@ -226,9 +224,9 @@ What the views leave out
 * OpenSTA leaves the registers behind the clock gates untimed in the `shift` mode, since an ICG with
   its test enable held at 1 passes no rising edge there. The shift figures above exclude them, and
   sign-off times them separately.
-* The views carry no sign-off miss: the only open sign-off item of `signoff_16` is the mutant count,
+* The views carry no sign-off miss: the only open sign-off item of `signoff_18` is the mutant count,
   which is about the bench, not the layout. Port register skew, at most 34.2 ps at SS against
-  44.45 ps, and slew, at most 286.2 ps at FF against 320 ps, pass (runs/signoff_16.rst).
+  44.45 ps, and slew, at most 302.3 ps at SS against 320 ps, pass (runs/signoff_18.rst).
 
 Building the hand-off views
 ---------------------------

@@ -563,7 +563,9 @@ the routes then differed (`runs/repeat_1.rst`); from 6a523fe the order goes by n
 builds the layout of `signoff_14` (`runs/signoff_14.rst`), with the same cells at the tree, setup at SS
 +27.39 ps, hold +3.74 ps, the same 3,641 hold cells and 71.21 mW. The closure run `signoff_16`
 (`runs/signoff_16.rst`), a fresh clone of 093795a, wrote `signoff_14`'s databases byte for byte and is
-release 1.3.
+release 1.3. With the SRAM macros' hold times derated to 55 ps and a new netlist, release 1.4
+(`runs/signoff_18.rst`) has 3,384 hold cells in 286.9 um2 (2,005 `HB2xp67`, 1,379 `HB4xp67`), hold at
++3.99 ps at FF and setup at SS +25.32 ps.
 Left as they are: the input port registers arrive up to 60 ps after the port budget's reference once
 the derates are counted, and the blend registers' hold reads up to 20 ps worse at extraction than at
 global route.

@@ -1,5 +1,5 @@
 A COMMIT restarted after a register-clock reset, and the register block's record of it
-==================================================================================
+======================================================================================
 
 Release 1.3's register block performed an access on the `clk` side as soon as the synchronized
 request arrived, and a register-clock reset cleared `request` and `acknowledge` on the `reg_clk`

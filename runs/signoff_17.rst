@@ -45,20 +45,20 @@ Sign-off
     SIGNOFF OPEN sru (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna,
     rebuilt, levels, faults, record
 
-================================= ============================ ============================
-Figure                            ``signoff_16`` (release 1.3) ``signoff_17``
-================================= ============================ ============================
+================================= ============================= =============================
+Figure                            ``signoff_16`` (release 1.3)  ``signoff_17``
+================================= ============================= =============================
 Setup, func, SS / TT / FF         +27.395 / +168.232 / +236.547 +15.562 / +139.923 / +203.552
-Hold, func, SS / TT / FF          +8.451 / +9.431 / +3.743     +17.306 / +10.691 / +3.987
-Setup, shift, SS                  +851.293                     +857.273
-Port register skew, SS / TT / FF  34.2 / 32.1 / 31.2 ps        34.2 / 27.6 / 24.6 ps
-Clock pin slew at TT              33.7 ps                      43.0 ps
-Static drop, VSS / VDD            1.91% / 1.75%                2.71% / 1.82%
-Power at TT, workload             71.21 mW                     71.14 mW
-Placed cells                      56,534                       56,435
-Wire                              398,285 um                   397,067 um
-Mutants caught                    23 of 30 (18 of 20)          23 of 30 (19 of 20)
-================================= ============================ ============================
+Hold, func, SS / TT / FF          +8.451 / +9.431 / +3.743      +17.306 / +10.691 / +3.987
+Setup, shift, SS                  +851.293                      +857.273
+Port register skew, SS / TT / FF  34.2 / 32.1 / 31.2 ps         34.2 / 27.6 / 24.6 ps
+Clock pin slew at TT              33.7 ps                       43.0 ps
+Static drop, VSS / VDD            1.91% / 1.75%                 2.71% / 1.82%
+Power at TT, workload             71.21 mW                      71.14 mW
+Placed cells                      56,534                        56,435
+Wire                              398,285 um                    397,067 um
+Mutants caught                    23 of 30 (18 of 20)           23 of 30 (19 of 20)
+================================= ============================= =============================
 
 Hold is met at every corner and in both modes with the derated macro checks. The worst setup path at
 SS misses the hold work's own target of +20 ps. It runs from ``hist_tready`` through three hold

@@ -33,6 +33,8 @@ on the clock pins, as ``views_2`` did on release 1.2's. ``signoff_17`` is a fres
 a new machine, with the register restart fix and the derated macro hold checks, and its route row
 gives the global route stage's own figures. ``eco_7`` ran the ECO stage of e48c50f on a copy of
 ``signoff_17``'s build, with slack from the stage's own extraction, and was stopped before sign-off.
+``signoff_18`` ran the ECO stage of 8f9c485 and every stage after it on ``signoff_17``'s databases
+and is release 1.4.
 
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
 Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps) Overflow DRC   Cells (um2)
@@ -115,7 +117,8 @@ Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps)
 ``signoff_16`` (extracted)   093795a sign-off        27.4     0        3.7       0        0     8,242
 ``release_6`` (extracted)    093795a release         27.4     0        3.7       0        0     8,242
 ``views_3`` (BUFx2 on clk)   093795a views           27.1     0        -3.0      n/a      n/a   n/a
-``signoff_17`` route        796e01b global route    18.7     0        7.5       0        n/a   n/a
+``signoff_17`` route         796e01b global route    18.7     0        7.5       0        n/a   n/a
 ``signoff_17`` (extracted)   796e01b sign-off        15.6     0        4.0       0        0     8,240
 ``eco_7`` (ECO extraction)   e48c50f ECO             -5.2     -11.3    4.0       0        0     n/a
+``signoff_18`` (extracted)   8f9c485 sign-off        25.3     0        4.0       0        0     8,241
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
