@@ -80,8 +80,9 @@ e48c50f reads the SPEF first and repairs setup with 2 ps more margin (``runs/eco
 8f9c485 its setup repair only sizes cells and swaps their threshold voltage.
 
 The drop on VSS rose from 1.91% to 2.71% (19.0 mV), at ``clkbuf_3_4_0_clk_regs`` (133.056, 86.4), a
-register tree buffer in the top row just east of tile pair 0. The cause was not traced. The clock pin
-slew at TT rose from 33.7 to 43.0 ps, at ``blend.lane[3].index_current[7]``.
+register tree buffer in the top row just east of tile pair 0 (``runs/signoff_18.rst`` reads the
+sign-off drop files). The clock pin slew at TT rose from 33.7 to 43.0 ps, at
+``blend.lane[3].index_current[7]``.
 
 Own checks
 ----------

@@ -63,7 +63,14 @@ read as in ``runs/signoff_17.rst`` on this build with sign-off's FF parasitics, 
 the early check derate set back to 1.00 in the same session.
 
 The drop on VSS, 2.71% at ``clkbuf_3_4_0_clk_regs`` in the top row just east of tile pair 0, and the
-clock pin slew are ``signoff_17``'s, since the ECO stage moves no clock buffer. The clock report at the
+clock pin slew are ``signoff_17``'s, since the ECO stage moves no clock buffer. In sign-off's
+``ir/VSS.voltage.csv`` the 14 pins that drop more than 15 mV all lie in the top row at y 86.4 um,
+between x 132.57 um, where the row starts beside tile macro 1, and x 135.03 um. Three register tree
+buffers (``clkbuf_3_4_0_clk_regs``, ``clkbuf_3_5_0_clk_regs``, ``clkbuf_5_19_0_clk_regs``), the SRAM
+clock buffer ``sram_clock_14626`` and hold buffers sit there. The row's rail has no via stack west of
+them, since the macro ends it, and its first stack to the straps lies at x 137.3 um
+(``ir/VSS.current.csv``), so their current is fed from one side. The flow does not place clock
+buffers with respect to the grid, and nothing was changed for it. The clock report at the
 tree reads a worst port register of 50.2 ps at SS on its global route (``history.tile_buffer.skid_data[125]``
 behind the skid register's clock gate), against 30.7 ps for release 1.3. Sign-off's routed port
 register skew, 34.2 ps against 44.45, passes.
