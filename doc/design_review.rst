@@ -313,4 +313,5 @@ Findings
      - medium
      - The constraints derate the macros' hold times by 10% (the early check derate), and the flow
        repairs hold against it
-     - `signoff_17`
+     - `runs/signoff_17.rst`, `runs/signoff_18.rst` (hold +3.99 ps at FF, +6.35 ps at the tile macros'
+       write data, with 55 ps hold times)
