@@ -121,4 +121,5 @@ Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps)
 ``signoff_17`` (extracted)   796e01b sign-off        15.6     0        4.0       0        0     8,240
 ``eco_7`` (ECO extraction)   e48c50f ECO             -5.2     -11.3    4.0       0        0     n/a
 ``signoff_18`` (extracted)   8f9c485 sign-off        25.3     0        4.0       0        0     8,241
+``release_7`` (extracted)    8f9c485 release         25.3     0        4.0       0        0     8,241
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
