@@ -47,12 +47,17 @@ simulation and crossings, and every one of the project's own checks passes. One 
 Nothing is signed off, since only SIGNOFF PASS signs the design off. The build meets every target of
 the table below except the mutant count.
 
-Weak points that stand: the drop on `VSS` rose to 2.71% against the 3% limit, where three register
-tree buffers and an SRAM clock buffer sit together at the west end of the top row beside tile macro 1,
-a rail fed from its east side only (`runs/signoff_18.rst`); the clock report at the tree reads
-a port register 50.2 ps from the mean on its global route, which the routed tree brings to 34.2 ps; the
-hand-off SDC's port delays hold for a `BUFx4` clock driver only (`runs/views_4.rst`). The flow runs at
-8 threads, and the thread count is one of its inputs (`runs/repeat_1.rst`).
+Weak points that stand:
+
+- The drop on `VSS` rose to 2.71% against the 3% limit. Three register tree buffers and an SRAM clock
+  buffer sit together at the west end of the top row beside tile macro 1, on a rail fed from its east
+  side only (`runs/signoff_18.rst`).
+- The clock report at the tree reads a port register 50.2 ps from the mean on its global route, and
+  the routed tree brings it to 34.2 ps.
+- The pins lie elsewhere along their edges than in release 1.3, since they follow the new placement
+  (`doc/integration.rst`).
+- The hand-off SDC's port delays hold for a `BUFx4` clock driver only (`runs/views_4.rst`).
+- The flow runs at 8 threads, and the thread count is one of its inputs (`runs/repeat_1.rst`).
 
 The figures in this file are those of `signoff_18`.
 
