@@ -34,7 +34,7 @@ a new machine, with the register restart fix and the derated macro hold checks, 
 gives the global route stage's own figures. ``eco_7`` ran the ECO stage of e48c50f on a copy of
 ``signoff_17``'s build, with slack from the stage's own extraction, and was stopped before sign-off.
 ``signoff_18`` ran the ECO stage of 8f9c485 and every stage after it on ``signoff_17``'s databases
-and is release 1.4.
+and is release 1.4. ``signoff_19`` is a fresh clone of 8f9c485 that wrote its databases byte for byte.
 
 ============================ ======= =============== ======== ======== ========= ======== ===== ============
 Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps) Overflow DRC   Cells (um2)
@@ -122,4 +122,5 @@ Run                          Commit  Stage reached   WNS (ps) TNS (ps) Hold (ps)
 ``eco_7`` (ECO extraction)   e48c50f ECO             -5.2     -11.3    4.0       0        0     n/a
 ``signoff_18`` (extracted)   8f9c485 sign-off        25.3     0        4.0       0        0     8,241
 ``release_7`` (extracted)    8f9c485 release         25.3     0        4.0       0        0     8,241
+``signoff_19`` (extracted)   8f9c485 sign-off        25.3     0        4.0       0        0     8,241
 ============================ ======= =============== ======== ======== ========= ======== ===== ============

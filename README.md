@@ -29,7 +29,9 @@ derate of the timing budgets, so hold at every macro pin is judged against 55 ps
 The netlist is new, so every stage ran again from synthesis, and the ECO stage now chooses the port
 budgets' reference register on extracted wires and repairs setup by sizing alone (`runs/eco_7.rst`).
 `signoff_18` ran that ECO stage and everything after it on the databases of the fresh clone
-`signoff_17`, whose stage inputs up to the detailed route are the same.
+`signoff_17`, whose stage inputs up to the detailed route are the same. The fresh clone `signoff_19`
+of 8f9c485 ran every stage and wrote `signoff_18`'s databases and views byte for byte, but for time
+stamps (`runs/signoff_19.rst`).
 
 Sign-off gives SIGNOFF OPEN on `signoff_18`: 27 checks pass, among them slack (setup +25.32 ps at SS,
 hold +3.99 ps at FF), clocks, electrical, routing, DRC, LVS, IR drop, power, equivalence, gate
