@@ -34,3 +34,8 @@ reports and the views check (25.318 and 3.985 ps).
 
 CI (``.ci/run`` in a fresh clone of d36292b, which records release 1.4, with an empty ``HOME``) ran
 from 01:45:40 for 1,218 s beside this run and exited 0.
+CI in a fresh clone of 8bc6abb, which adds this record, ran from 02:17 for 1,290 s and exited 0.
+
+Sign-off's DRC with ``--seed 2`` and ``--seed 3`` (``signoff run --only drc -j 4``) on release 1.4's
+build passes in both draws, each on 65 of the die's 324 windows. Which windows the three draws cover
+together was not read.

@@ -78,7 +78,7 @@ The figures in this file are those of `signoff_18`.
 | Power at TT (own target of the hold work) | at most 72.21 mW (`signoff_8`) | 71.14 mW | `signoff_18` |
 | Hold cells (own target of the hold work) | at most 4,000 and 320 um2 | 3,384 (2,005 `HB2xp67`, 1,379 `HB4xp67`), 286.9 um2 | `make hold-cells` on `signoff_18` |
 | Setup at SS (own target of the hold work) | at least +20 ps | +25.32 ps | `signoff_18` |
-| DRC, routing | clean | 0 markers, 0 router markers, no open or short | `signoff_18` |
+| DRC, routing | clean | 0 markers, 0 router markers, no open or short; draws `--seed 2` and `3` pass | `signoff_18`, `runs/signoff_19.rst` |
 | LVS | clean | passes (metal traced to cell pins; ASAP7 has no LVS deck) | `signoff_18` |
 | Global route overflow | 0 | 0 | `signoff_17` (the global route of `signoff_18`) |
 | Die area | at most 31,564 um2 | 31,563 um2 (355.32 x 88.83 um) | `signoff_18` |
